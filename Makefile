@@ -1,4 +1,6 @@
 include flow/flow.mk
+include tests/checks.mk
+include scripts/checks.mk
 
 SIGNOFF = signoff run signoff/satipo.toml
 SIGNOFF_CORES ?= 6
@@ -14,13 +16,13 @@ bench:
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench
 
 ci-function:
-	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff-function
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 ci-early: $(BUILD_DIR)/3_gpl.odb
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --early $< --out build/signoff-early
 
 # function checks and unit benches beside the placement, then the early sign-off on the placed database
 ci:
-	$(MAKE) -j 3 ci-function ci-place unit
+	$(MAKE) -j 3 ci-function ci-place unit fourstate fourstate-selftest
 	$(MAKE) ci-early
 include flow/route.mk

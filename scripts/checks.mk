@@ -1,0 +1,38 @@
+# project checks on a database after the clock tree or routing, and their self-test
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 2
+HOLD_DB ?= $(ROUTE_DIR)/6_final.odb
+PORT_DB ?= $(ROUTE_DIR)/6_final.odb
+PORT_SPEF ?= $(wildcard $(ROUTE_DIR)/6_final.spef)
+PORT_SPEF_slow ?= $(PORT_SPEF)
+PORT_SPEF_fast ?= $(PORT_SPEF)
+SELFTEST_PLACED_DB ?= $(BUILD_DIR)/3_place.odb
+SELFTEST_START_DB ?= $(BUILD_DIR)/2_pdn.odb
+SELFTEST_TREE_DB ?= $(ROUTE_DIR)/4_cts.odb
+
+PORT_ENV = BUILD_DIR=$(abspath $(CHECKS_DIR)) ORFS_VARS=$(abspath $(ORFS_VARS)) NUM_CORES=$(CHECK_THREADS) \
+  MODE_SDC=$(abspath constraints/func.sdc) PORT_DB=$(abspath $(PORT_DB))
+
+.PHONY: check-hold check-ports selftest-checks
+
+# a check passes only on its PASS line, so a run that stops early fails
+check-hold:
+	@mkdir -p $(CHECKS_DIR)
+	HOLD_DB=$(abspath $(HOLD_DB)) $(OPENROAD) -exit -no_init scripts/check_hold_buffers.tcl > $(CHECKS_DIR)/hold_buffers.log 2>&1; \
+	  grep -E "^(checking|counted|not counted|PASS|FAIL)" $(CHECKS_DIR)/hold_buffers.log; \
+	  grep -q "^PASS hold_buffers" $(CHECKS_DIR)/hold_buffers.log
+
+# one corner a session, both corners before the verdict
+check-ports:
+	@mkdir -p $(CHECKS_DIR)
+	status=0; \
+	$(foreach corner,slow fast, \
+	  $(PORT_ENV) CORNER=$(corner) PORT_SPEF=$(if $(PORT_SPEF_$(corner)),$(abspath $(PORT_SPEF_$(corner)))) \
+	    $(OPENROAD) -exit -no_init scripts/check_port_windows.tcl > $(CHECKS_DIR)/port_windows_$(corner).log 2>&1; \
+	  grep -E "^(port windows|PASS|FAIL)|MISS$$" $(CHECKS_DIR)/port_windows_$(corner).log; \
+	  grep -q "^PASS port_windows" $(CHECKS_DIR)/port_windows_$(corner).log || status=1;) \
+	exit $$status
+
+selftest-checks:
+	ORFS_VARS=$(abspath $(ORFS_VARS)) NUM_CORES=$(CHECK_THREADS) OPENROAD=$(OPENROAD) \
+	  scripts/selftest_checks.sh $(SELFTEST_PLACED_DB) $(SELFTEST_START_DB) $(SELFTEST_TREE_DB) $(CHECKS_DIR)/selftest
