@@ -55,6 +55,7 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
   report_tree 4_cts_tree slow
 
   # ungated tree nets
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set tree_nets [list $clock_root]
   for {set index 0} {$index < [llength $tree_nets]} {incr index} {
     foreach iterm [[lindex $tree_nets $index] getITerms] {
@@ -67,6 +68,77 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
       }
     }
   }
+
+  # gated branches
+  # The tree builder balances a gate's own subtree only coarsely against the free registers, and the fit engine's
+  # gated branch of about 2,600 registers came out 1 ns late. Each gate's clock pin is moved to the free tree net
+  # whose arrival brings the mean of the gate's registers nearest the mean of all registers.
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] == "sg13g2_slgcp_1"} {
+      lappend gates $inst
+    }
+  }
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set all_mean [mean [dict values [register_arrivals slow]]]
+    set moved 0
+    foreach gate $gates {
+      set registers [branch_registers $gate]
+      if {[llength $registers] == 0} {
+        continue
+      }
+      set arrivals {}
+      foreach pin $registers {
+        lappend arrivals [clock_arrival $pin slow]
+      }
+      set late [expr {[mean $arrivals] - $all_mean}]
+      if {abs($late) < 0.15} {
+        continue
+      }
+      set clock_pin [$gate findITerm CLK]
+      set current [$clock_pin getNet]
+      set target [expr {[clock_arrival [$gate getName]/CLK slow] - $late}]
+      lassign [$gate getLocation] gate_x gate_y
+      set best ""
+      foreach candidate $tree_nets {
+        if {$candidate == $current || [llength [$candidate getITerms]] > 8} {
+          continue
+        }
+        set driver [$candidate getFirstOutput]
+        if {$driver == "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) > 500 * $dbu} {
+          continue
+        }
+        set arrival [clock_arrival [[$driver getInst] getName]/X slow]
+        if {$arrival == ""} {
+          continue
+        }
+        set error [expr {abs($arrival - $target)}]
+        if {$best == "" || $error < $best_error} {
+          set best $candidate
+          set best_error $error
+        }
+      }
+      if {$best == "" || $best_error > abs($late) - 0.1} {
+        puts [format "gate %s: %d registers %.3f ns from the mean, no better tap" [$gate getName] [llength $registers] $late]
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect $best
+      incr moved
+      puts [format "gate %s: %d registers %.3f ns from the mean, moved to %s" \
+        [$gate getName] [llength $registers] $late [$best getName]]
+    }
+    if {$moved == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  report_tree 4_cts_gates slow
 
   # bessel branch
   # Each macro gets a buffer at its clock pin, fed from the ungated tree net whose arrival plus the branch's own delay
@@ -202,5 +274,5 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >
 report_checks -path_delay min -group_path_count 10 -corner fast >> $build_dir/reports/4_cts_func.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/reports/4_cts_func.rpt
 
-write_db $build_dir/4_cts.odb
+write_db $build_dir/4_cts_func.odb
 stage_time cts $start

@@ -174,7 +174,7 @@ set edge_channel 30.0
 set accum_width [expr {[[[dict get $accum 0] getMaster] getWidth] / double($dbu)}]
 set accum_height [expr {[[[dict get $accum 0] getMaster] getHeight] / double($dbu)}]
 set demod_channel 120.0
-set lane_gap 40.0
+set lane_gap 120.0
 foreach {index lane orient} {0 0 MX 1 0 R0 2 1 MX 3 1 R0} {
   set x [expr {$core_x + $edge_channel + $lane * ($accum_width + $lane_gap)}]
   set y [expr {$core_y + $edge_channel}]

@@ -4,8 +4,61 @@ set start [clock seconds]
 load_stage $build_dir/2_pdn.odb
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
+# bessel channels
+# The fit engine reads all five words of a row, whose bits lie at the same x in every Bessel macro, so its read
+# multiplexers would settle inside the channels and wire the column north to south, where the macros leave no
+# vertical layer. The channels are kept from global placement, and each collar is then moved under its macro's pins.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set halo [expr {round(5.0 * $dbu)}]
+set collars {}
+foreach index {0 1 2 3 4} {
+  set macro [$block findInst u_core.u_bessel_ram_$index.u_macro]
+  set box [$macro getBBox]
+  if {$index < 4} {
+    set below [[$block findInst u_core.u_bessel_ram_[expr {$index + 1}].u_macro] getBBox]
+    set channel [expr {[$box yMin] - [$below yMax]}]
+  }
+  set blockage [odb::dbBlockage_create $block [$core xMin] [expr {[$box yMin] - $channel}] \
+    [expr {[$box xMax] + $halo}] [$box yMin]]
+  $blockage setSoft
+
+  # collar cells: the wrapper's own and those on the macro's pins
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match u_core.u_bessel_ram_$index.* [$inst getName]] && $inst != $macro} {
+      dict set members $inst [expr {[$box xMax] - 40 * $dbu}]
+    }
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] > 20} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      set master [$inst getMaster]
+      if {![$master isBlock] && ![$master isPad] && ![string match u_core.u_fit_engine.* [$inst getName]]} {
+        dict set members $inst [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      }
+    }
+  }
+  dict set collars $index [list [expr {[$box yMin] - $halo - 4 * $dbu}] $members]
+}
+
 # global placement
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
+
+# collars under their macros
+dict for {index collar} $collars {
+  lassign $collar y members
+  dict for {inst x} $members {
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight]}]
+  }
+  puts "bessel channel $index: [dict size $members] collar cells"
+}
 
 # scan chains by location
 source $flow_dir/scan.tcl

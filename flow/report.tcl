@@ -22,7 +22,7 @@ proc mean { values } {
 }
 
 # register arrivals on clk_core, macros and clock gates aside
-proc report_tree { stage corner } {
+proc register_arrivals { corner } {
   worst_slack -max
   set arrivals {}
   foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
@@ -32,11 +32,43 @@ proc report_tree { stage corner } {
     }
     set time [clock_arrival $name $corner]
     if {$time != ""} {
-      lappend arrivals $time
-      if {![info exists latest] || $time > $latest} {
-        set latest $time
-        set latest_pin $name
+      dict set arrivals $name $time
+    }
+  }
+  return $arrivals
+}
+
+# clock pins of the registers below a clock gate, through the tree's buffers
+proc branch_registers { gate } {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
       }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output != "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[[$iterm getMTerm] getName] == "CLK" && ![[$inst getMaster] isBlock]} {
+        lappend pins [$inst getName]/CLK
+      }
+    }
+  }
+  return $pins
+}
+
+proc report_tree { stage corner } {
+  set arrivals {}
+  dict for {name time} [register_arrivals $corner] {
+    lappend arrivals $time
+    if {![info exists latest] || $time > $latest} {
+      set latest $time
+      set latest_pin $name
     }
   }
   if {$arrivals == {}} {
@@ -93,9 +125,8 @@ proc standard_cell_area { {pattern *} } {
 }
 
 # With both corners in one session, a forwarded clock's latency is taken at the other corner (slow data against a
-# fast strobe), which showed 3 ns of false setup misses at res_data. irq's budget counts from the ideal clock edge,
-# so the whole tree's insertion lands on it, which no repair at a pad can recover. Repair leaves these ports
-# alone, and timing_tree.tcl reads them one corner a session with the constraints unchanged.
+# fast strobe), which showed 3 ns of false setup misses at res_data. Repair leaves these ports alone, and
+# timing_tree.tcl reads them one corner a session with the constraints unchanged.
 proc skip_port_paths { } {
-  set_false_path -to [get_ports {dac_data[*] res_data[*] res_valid irq}]
+  set_false_path -to [get_ports {dac_data[*] res_data[*] res_valid}]
 }

@@ -9,13 +9,19 @@ grt: $(ROUTE_DIR)/5_grt.odb
 route: $(ROUTE_DIR)/6_final.odb
 
 $(ROUTE_DIR)/cts.inputs: FORCE
-	$(call fingerprint,flow/setup.tcl flow/report.tcl flow/cts.tcl $(SDC_SOURCES))
+	$(call fingerprint,flow/setup.tcl flow/report.tcl flow/cts.tcl flow/shift_hold.tcl $(SDC_SOURCES))
 
 $(ROUTE_DIR)/route.inputs: $(ROUTE_DIR)/cts.inputs FORCE
 	$(call fingerprint,$< flow/route.tcl)
 
-$(ROUTE_DIR)/4_cts.odb: $(ROUTE_DIR)/cts.inputs $(ROUTE_DIR)/3_place.odb
+$(ROUTE_DIR)/4_cts_func.odb: $(ROUTE_DIR)/cts.inputs $(ROUTE_DIR)/3_place.odb
 	$(ROUTE_ENV) $(OPENROAD) -exit -no_init flow/cts.tcl 2>&1 | tee $(ROUTE_DIR)/cts.log
+	@test -f $@ -a $@ -nt $<
+
+# hold of the scan paths, under the shift constraints
+$(ROUTE_DIR)/4_cts.odb: $(ROUTE_DIR)/4_cts_func.odb
+	$(ROUTE_ENV) FLOW_SDC=$(abspath constraints/shift.sdc) $(OPENROAD) -exit -no_init flow/shift_hold.tcl 2>&1 \
+	  | tee $(ROUTE_DIR)/shift_hold.log
 	@test -f $@ -a $@ -nt $<
 
 # global route only, to judge congestion and timing before the detailed route

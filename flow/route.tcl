@@ -33,7 +33,7 @@ if {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) == "5_grt"} {
   set_global_routing_layer_adjustment Metal5 0.15
   pin_access
   file delete $congestion_report
-  global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion_report
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion_report
   stage_time global_route $start
 
   estimate_parasitics -global_routing
