@@ -5,7 +5,7 @@ include scripts/checks.mk
 SIGNOFF = signoff run signoff/satipo.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: ci ci-function ci-early unit bench
+.PHONY: ci ci-function ci-early unit bench signoff check-final
 
 unit:
 	sh tests/unit/run_fit.sh
@@ -26,3 +26,28 @@ ci:
 	$(MAKE) -j 3 ci-function ci-place unit fourstate fourstate-selftest
 	$(MAKE) ci-early
 include flow/route.mk
+
+# layout to GDS from the repaired routed database
+FINISH_DB = $(ROUTE_DIR)/6_eco.odb
+include flow/finish.mk
+
+runs/satipo_route.png: $(BUILD_DIR)/final.odb flow/picture.tcl flow/picture.py
+	PICTURE_DB=$(abspath $<) PICTURE_BOXES=$(abspath $(BUILD_DIR)/picture_final_boxes.txt) $(OPENROAD) -exit -no_init flow/picture.tcl > $(BUILD_DIR)/picture_final.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/picture_final_boxes.txt $@
+
+# the project's own checks on the final database
+check-final: $(BUILD_DIR)/final.odb $(ROUTE_DIR)/6_eco.spef
+	status=0; \
+	$(CHECK_ENV) CHECK_DB=$(abspath $(BUILD_DIR)/final.odb) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory check-hold HOLD_DB=$(BUILD_DIR)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-ports PORT_DB=$(BUILD_DIR)/final.odb PORT_SPEF=$(ROUTE_DIR)/6_eco.spef || status=1; \
+	$(MAKE) --no-print-directory selftest-checks || status=1; \
+	$(MAKE) --no-print-directory fourstate fourstate-selftest || status=1; \
+	exit $$status
+
+# every result from a clean checkout to GDS, then the whole sign-off and the project's own checks
+signoff: $(BUILD_DIR)/final.gds runs/satipo_route.png
+	status=0; \
+	$(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	exit $$status

@@ -6,7 +6,9 @@ proc clock_arrival { pin corner {clock clk_core} } {
       set path [$paths next]
       set tag [$path tag]
       if {[lindex $tag 1] == $corner && [lindex $tag 3] == $clock && [string first "(genclk)" $tag] < 0} {
-        lappend times [sta::time_sta_ui [$path arrival]]
+        # counted from the launching edge, so that a falling-edge register reads its insertion too
+        set edge [expr {[lindex $tag 4] == "v" ? "fall" : "rise"}]
+        lappend times [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
       }
     }
     $paths finish
@@ -129,4 +131,92 @@ proc standard_cell_area { {pattern *} } {
 # timing_tree.tcl reads them one corner a session with the constraints unchanged.
 proc skip_port_paths { } {
   set_false_path -to [get_ports {dac_data[*] res_data[*] res_valid}]
+}
+
+# insertion and spread of the clock at the registers that launch to or capture from each interface's ports
+proc report_port_registers { stage corner } {
+  set interfaces {
+    adc {adc_data[*] adc_frame}
+    spi {spi_mosi spi_csn spi_miso}
+    dac {dac_data[*]}
+    result {res_data[*] res_valid}
+    irq {irq}
+  }
+  worst_slack -max
+  foreach {interface ports} $interfaces {
+    set pins {}
+    foreach port [get_ports $ports] {
+      if {[get_property $port direction] == "input"} {
+        set ends [find_timing_paths -from $port -group_path_count 100 -endpoint_path_count 1]
+        set side endpoint
+      } else {
+        set ends [find_timing_paths -to $port -group_path_count 100 -endpoint_path_count 1]
+        set side startpoint
+      }
+      foreach end $ends {
+        set pin [get_property $end $side]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+        if {$clock_pin != ""} {
+          lappend pins [get_full_name $clock_pin]
+        }
+      }
+    }
+    set pins [lsort -unique $pins]
+    set arrivals {}
+    foreach pin $pins {
+      foreach clock {clk_core adc_dclk spi_sclk} {
+        set time [clock_arrival $pin $corner $clock]
+        if {$time != ""} {
+          lappend arrivals $time
+          break
+        }
+      }
+    }
+    if {$arrivals == {}} {
+      puts "ports $stage $corner $interface: no clocked register found"
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts [format "ports %s %s %s: %d registers, insertion %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+      $stage $corner $interface [llength $arrivals] $low $high [mean $arrivals] [expr {$high - $low}]]
+  }
+}
+
+# cell positions and masters, to find the cells that a repair added, moved or resized
+proc cell_snapshot { } {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $cells
+}
+
+# the wires of every net on a cell that is new, moved or resized since the snapshot are taken up, so that the
+# router starts those nets afresh
+proc release_touched_nets { before } {
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] == [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [lsearch {SIGNAL CLOCK} [$net getSigType]] >= 0} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $touched]
 }

@@ -2,11 +2,12 @@
 ROUTE_DIR ?= $(BUILD_DIR)
 ROUTE_ENV = $(STAGE_ENV) BUILD_DIR=$(abspath $(ROUTE_DIR))
 
-.PHONY: cts grt route timing-cts timing-grt
+.PHONY: cts grt route eco timing-cts timing-grt timing-eco
 
 cts: $(ROUTE_DIR)/4_cts.odb
 grt: $(ROUTE_DIR)/5_grt.odb
 route: $(ROUTE_DIR)/6_final.odb
+eco: $(ROUTE_DIR)/6_eco.odb
 
 $(ROUTE_DIR)/cts.inputs: FORCE
 	$(call fingerprint,flow/setup.tcl flow/report.tcl flow/cts.tcl flow/shift_hold.tcl $(SDC_SOURCES))
@@ -34,6 +35,24 @@ $(ROUTE_DIR)/6_final.odb: $(ROUTE_DIR)/route.inputs $(ROUTE_DIR)/5_grt.odb
 	$(ROUTE_ENV) ROUTE_FROM=5_grt $(OPENROAD) -exit -no_init flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
 	@test -f $@ -a $@ -nt $<
 
+$(ROUTE_DIR)/eco.inputs: $(ROUTE_DIR)/route.inputs FORCE
+	$(call fingerprint,$< flow/extract.tcl flow/eco.tcl)
+
+# extraction and the repair of the routed database
+$(ROUTE_DIR)/6_final.spef: $(ROUTE_DIR)/eco.inputs $(ROUTE_DIR)/6_final.odb
+	$(ROUTE_ENV) EXTRACT_DB=$(abspath $(ROUTE_DIR))/6_final.odb $(OPENROAD) -exit -no_init flow/extract.tcl 2>&1 \
+	  | tee $(ROUTE_DIR)/extract_6_final.log
+	@test -f $@ -a $@ -nt $<
+
+$(ROUTE_DIR)/6_eco.odb: $(ROUTE_DIR)/eco.inputs $(ROUTE_DIR)/6_final.spef
+	$(ROUTE_ENV) $(OPENROAD) -exit -no_init flow/eco.tcl 2>&1 | tee $(ROUTE_DIR)/eco.log
+	@test -f $@ -a $@ -nt $<
+
+$(ROUTE_DIR)/6_eco.spef: $(ROUTE_DIR)/6_eco.odb
+	$(ROUTE_ENV) EXTRACT_DB=$(abspath $<) $(OPENROAD) -exit -no_init flow/extract.tcl 2>&1 \
+	  | tee $(ROUTE_DIR)/extract_6_eco.log
+	@test -f $@ -a $@ -nt $<
+
 # every mode at each corner, one corner a session
 timing_tree_of = $(foreach sdc,$(SDC_FILES),$(foreach corner,slow fast, \
   $(ROUTE_ENV) MODE=$(call mode_of,$(sdc)) MODE_SDC=$(abspath $(sdc)) CORNER=$(corner) TIMING_DB=$(abspath $(1)) \
@@ -46,3 +65,6 @@ timing-cts: $(ROUTE_DIR)/4_cts.odb
 
 timing-grt: $(ROUTE_DIR)/5_grt.odb
 	$(call timing_tree_of,$<)
+
+timing-eco: $(ROUTE_DIR)/6_eco.spef
+	$(call timing_tree_of,$(ROUTE_DIR)/6_eco.odb)

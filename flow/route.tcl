@@ -3,8 +3,14 @@ source [file join [file dirname [info script]] report.tcl]
 set start [clock seconds]
 set congestion_report $build_dir/reports/5_grt_congestion.rpt
 
-# detailed route can restart from the global route
-if {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) == "5_grt"} {
+# detailed route can restart from the global route, and the antenna repair from the detailed route
+set route_from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : ""}]
+if {$route_from == "5_route"} {
+  load_stage $build_dir/5_route.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  skip_port_paths
+} elseif {$route_from == "5_grt"} {
   load_stage $build_dir/5_grt.odb
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
@@ -56,43 +62,49 @@ if {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) == "5_grt"} {
   stage_time antennas $start
 }
 
-# go on only without overflow and with setup nearly met
-# global_route writes the congestion report only where overflow is left
-set overflow 0
-if {[file exists $congestion_report]} {
-  set report [open $congestion_report]
-  set overflow [regexp -all {violation type} [read $report]]
-  close $report
-}
-# global-route parasitics read setup about 0.6 ns worse than the tree's estimate and than extraction after
-# detailed routing, so the gate allows for that and leaves the rest to the routed repair
-set route_wns_limit -1.2
-set wns [worst_slack -max -corner slow]
-puts [format "route gate: %d congestion markers, setup %.3f ns against %.3f ns" $overflow $wns $route_wns_limit]
-if {$overflow > 0 || $wns < $route_wns_limit} {
-  utl::warn FLW 41 "detailed route not started"
-  exit
-}
-if {[info exists ::env(STOP_AFTER_GRT)] && $::env(STOP_AFTER_GRT)} {
-  exit
-}
+if {$route_from != "5_route"} {
+  # go on only without overflow and with setup nearly met
+  # global_route writes the congestion report only where overflow is left
+  set overflow 0
+  if {[file exists $congestion_report]} {
+    set report [open $congestion_report]
+    set overflow [regexp -all {violation type} [read $report]]
+    close $report
+  }
+  # global-route parasitics read setup about 0.6 ns worse than the tree's estimate and than extraction after
+  # detailed routing, so the gate allows for that and leaves the rest to the routed repair
+  set route_wns_limit -1.2
+  set wns [worst_slack -max -corner slow]
+  puts [format "route gate: %d congestion markers, setup %.3f ns against %.3f ns" $overflow $wns $route_wns_limit]
+  if {$overflow > 0 || $wns < $route_wns_limit} {
+    utl::warn FLW 41 "detailed route not started"
+    exit
+  }
+  if {[info exists ::env(STOP_AFTER_GRT)] && $::env(STOP_AFTER_GRT)} {
+    exit
+  }
 
-# fill, no decaps
-# decap cells break Metal1 spacing (M1.b) in this kit, and fill placed now routes clean
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
+  # fill, no decaps
+  # decap cells break Metal1 spacing (M1.b) in this kit, and fill placed now routes clean
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
 
-# detailed route
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
-write_db $build_dir/5_route.odb
-stage_time detailed_route $start
+  # detailed route
+  detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  write_db $build_dir/5_route.odb
+  stage_time detailed_route $start
+}
 
 # antennas after routing
+# the diodes need free sites, so fill comes out for the repair and goes back after the last route
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 5
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1
   detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
 }
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
 check_antennas -report_file $build_dir/reports/6_final_antennas.rpt
 global_connect
 

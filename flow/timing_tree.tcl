@@ -20,7 +20,10 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-if {[grt::have_routes]} {
+if {[file exists [file rootname $::env(TIMING_DB)].spef]} {
+  set parasitics extracted
+  read_spef [file rootname $::env(TIMING_DB)].spef
+} elseif {[grt::have_routes]} {
   set parasitics global_routing
   estimate_parasitics -global_routing
 } else {
@@ -40,6 +43,7 @@ puts [format "timing %s %s %s (%s): setup %.3f ns, wns %.3f ns, tns %.1f ns, hol
 # tree and bessel lead
 if {$mode == "func"} {
   report_tree $stage $corner
+  report_port_registers $stage $corner
   set macros {}
   foreach index {0 1 2 3 4} {
     lappend macros [[ord::get_db_block] findInst u_core.u_bessel_ram_$index.u_macro]
