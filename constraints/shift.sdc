@@ -7,13 +7,10 @@ set clk_period 50.0
 source [file join $constraints common.sdc]
 
 # tester, with scan_en free so that shift and capture are both timed
-# the tester's budgets count from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
-set tester [at_mean_arrival clk_core]
-set_input_delay {*}$tester -max 15.0 [get_ports {rst_n sync adc_dclk adc_data[*] adc_frame spi_sclk spi_csn spi_mosi scan_en}]
-set_input_delay {*}$tester -min 5.0 [get_ports {rst_n sync adc_dclk adc_data[*] adc_frame spi_sclk spi_csn spi_mosi scan_en}]
-set_output_delay {*}$tester -max 15.0 [all_outputs]
-set_output_delay {*}$tester -min 0.0 [all_outputs]
+set_input_delay -clock clk_core -max 15.0 [get_ports {rst_n sync adc_dclk adc_data[*] adc_frame spi_sclk spi_csn spi_mosi scan_en}]
+set_input_delay -clock clk_core -min 5.0 [get_ports {rst_n sync adc_dclk adc_data[*] adc_frame spi_sclk spi_csn spi_mosi scan_en}]
+set_output_delay -clock clk_core -max 15.0 [all_outputs]
+set_output_delay -clock clk_core -min 0.0 [all_outputs]
 
 # once the flow has built the tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

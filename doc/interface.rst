@@ -279,8 +279,8 @@ All registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses 
    * - 0x07
      - TBL_DATA
      - RW
-     - 0x0000
-     - table entry at the pointer, J_order at depth row / 32 rad, two's complement, LSB 2^-14; each write or read advances the pointer
+     - table
+     - table entry at the pointer, J_order at depth row / 32 rad, two's complement, LSB 2^-14; each write or read advances the pointer. Reset does not clear the table, so a read before the first load returns whatever the memory holds
    * - 0x08
      - DAC_AMPL
      - RW

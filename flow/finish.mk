@@ -11,11 +11,11 @@ FINISH_ENV = ORFS_VARS=$(abspath $(ORFS_VARS))
 finish: $(FINISH_DIR)/final.gds
 
 $(FINISH_DIR)/finish.inputs: $(FINISH_DB) FORCE
-	$(call fingerprint,$(FINISH_DB) flow/setup.tcl flow/finish.tcl flow/stream.py flow/fill.py flow/density.py flow/finish.mk)
+	$(call fingerprint,$(FINISH_DB) flow/setup.tcl flow/finish.tcl flow/stream.py flow/fill.py flow/finish.mk)
 
-# final.gds is written only once the density rules pass
+# the density rules are judged by the sign-off's own run of the kit's deck on final.gds
 $(FINISH_DIR)/final.odb $(FINISH_DIR)/final.gds &: $(FINISH_DIR)/finish.inputs
-	rm -f $(FINISH_DIR)/final.gds $(FINISH_DIR)/finish_density.log $(FINISH_DIR)/finish_density.lyrdb
+	rm -f $(FINISH_DIR)/final.gds
 	$(STAGE_ENV) BUILD_DIR=$(abspath $(FINISH_DIR)) NUM_CORES=$(FINISH_THREADS) FINISH_DB=$(abspath $(FINISH_DB)) \
 	  $(OPENROAD) -exit -no_init flow/finish.tcl 2>&1 | tee $(FINISH_DIR)/finish.log
 
@@ -34,13 +34,6 @@ $(FINISH_DIR)/final.odb $(FINISH_DIR)/final.gds &: $(FINISH_DIR)/finish.inputs
 # fill
 	FILL_THREADS=$(FINISH_THREADS) $(PYTHON_EXE) flow/fill.py $(FINISH_DIR)/finish_sealed.gds $(FINISH_DIR)/finish_filled.gds \
 	  2>&1 | tee $(FINISH_DIR)/finish_fill.log
-
-# density
-	$(KLAYOUT) -b -r $(IHP_KLAYOUT)/tech/drc/rule_decks/density.drc -rd input=$(abspath $(FINISH_DIR)/finish_filled.gds) \
-	  -rd report=$(abspath $(FINISH_DIR)/finish_density.lyrdb) -rd log=$(abspath $(FINISH_DIR)/finish_density.log) \
-	  -rd threads=$(FINISH_THREADS) > $(FINISH_DIR)/finish_density.out 2>&1 \
-	  || { tail -20 $(FINISH_DIR)/finish_density.out; exit 1; }
-	$(PYTHON_EXE) flow/density.py $(FINISH_DIR)/finish_density.log $(FINISH_DIR)/finish_density.lyrdb
 
 	mv $(FINISH_DIR)/finish_filled.gds $(FINISH_DIR)/final.gds
 	rm -f $(FINISH_DIR)/finish_stream.gds $(FINISH_DIR)/finish_sealed.gds

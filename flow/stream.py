@@ -15,6 +15,10 @@ with open(os.environ["ORFS_VARS"]) as text:
             flow[match.group(1)] = re.sub(r"\$::env\((\w+)\)",
                                           lambda name: flow.get(name.group(1), os.environ.get(name.group(1), "")),
                                           match.group(2))
+missing = [name for name in ("DESIGN_NAME", "PLATFORM_DIR", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "GDS_FILES")
+           if name not in flow]
+if missing:
+    sys.exit(f"stream: {' '.join(missing)} not in {os.environ['ORFS_VARS']}")
 top_name = flow["DESIGN_NAME"]
 
 # LEF paths are given absolute, because the platform's .lyt counts them from the DEF's folder

@@ -626,7 +626,7 @@ module satipo_tb;
 
   // a falling res_clk made by rst_n itself is no sampling edge
   always @(negedge res_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !judging) begin
       rx.delete();
     end else if (res_valid === 1'b1) begin
       if (rx.size() == 0)
@@ -1244,6 +1244,9 @@ module satipo_tb;
       expect_value = readable.exists(a) ? readable[a] : 16'h0000;
       if (a == ADDR_STATUS)
         value = value & 16'hFFF7;
+      // TBL_DATA reads the table memory, which reset does not clear
+      if (a == ADDR_TBL_DATA)
+        continue;
       if (value !== expect_value)
         fail($sformatf("register %h reads %h after reset, expected %h", a, value, expect_value));
     end
