@@ -787,7 +787,8 @@ planning figure S = 1,897 um. flow/floorplan.tcl derives the placed positions fr
    * - Accumulators
      - x 30 to 1,476, y 30 to 424
      - u_accum_ram_0 and u_accum_ram_2 (I) MX facing north, u_accum_ram_1 and u_accum_ram_3 (Q) R0 facing south
-       across a 120 um channel that holds the demodulator lanes. Lane 0 is on the west, 40 um from lane 1
+       across a 120 um channel that holds the demodulator lanes. Lane 0 is on the west, 120 um from lane 1, and
+       the gap between them is the channel's way north
    * - ADC and BIST
      - x 30 to 814, y 424 to 561
      - adc_capture by the west pads, and mbist_ctrl between the accumulator and Bessel channels
@@ -797,6 +798,10 @@ planning figure S = 1,897 um. flow/floorplan.tcl derives the placed positions fr
 
 The Bessel read bus (320 bits) and the BIST wiring converge where the Bessel channels meet the fit engine, and
 the fit iteration loop (parameter update, table address, macro read, interpolation) is placed there too.
+Bit i of a row lies at the same x in all five macros, so the fit engine's read multiplexers, left to the placer,
+settle inside the channels and wire the column north to south, where no vertical layer is free. Global placement
+therefore keeps out of the Bessel channels (soft blockages), and each collar, its wrapper's registers and the cells
+on its macro's pins, is then moved under its macro. The read words leave each channel eastward.
 
 Power grid
 ----------
@@ -885,12 +890,24 @@ selected with +test:
 * adc: frames cut short, extra words and ADC_DROP.
 * dac: the drive table against DAC_AMPL.
 
-scripts/check_floorplan.tcl holds the placed design to the floorplan targets (utilization, keep-outs, pad sides
-and order, macro orientation and regions, routing layers, supply connections, scan flops and the BIST clock nets).
-The scan shift simulation, the four-state simulation after reset and the port-window check at 2 pF and 10 pF are
-not written yet. Sign-off uses the signoff command with the limits in signoff/satipo.limits.toml.
+Sign-off uses the signoff command with the limits in signoff/satipo.limits.toml. It also measures the benches'
+coverage of the RTL (90% of lines and branches), which CI runs. The project's own checks cover what it does not
+measure, and each has been seen to fail on a bad input:
+
+* scripts/check_floorplan.tcl: utilization over the L, keep-outs, pad sides and bond order, macro orientation and
+  regions, routing layers, supply connections, scan flops, chain lengths within 5% and the BIST clock nets.
+* scripts/scan_shift.sh: a shift simulation through every chain of the placed netlist.
+* tests/fourstate: an Icarus simulation of the top from reset with every register unknown, which fails if an
+  output is X or Z after reset.
+* scripts/check_hold_buffers.tcl: hold buffers under 8% of the standard-cell area.
+* scripts/check_port_windows.tcl: every edge of dac_data, res_data and res_valid within 2 ns of its forwarded
+  clock at the pins, with 2 pF and 10 pF on clock and data in every combination, at the slow and fast corners.
+
+scripts/selftest_checks.sh and tests/fourstate/selftest.sh run the checks on bad inputs made for the purpose. The
+clock insertion at each interface's port registers is reported by flow/timing_tree.tcl.
 
 Status
 ------
 
-RTL freeze: not reached.
+RTL freeze: declared at commit daa6f51, the last change under rtl/. From here on, a change to the RTL needs a
+reason from a report, a review or a failing test, given in its commit.

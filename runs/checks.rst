@@ -21,9 +21,33 @@ The project's own checks and the bad input on which each was seen to fail.
    * - tests/unit/run_fit.sh
      - one bit flipped in an expected record
      - FAIL job 2, 13 of 14 records match
+   * - tests/fourstate (make fourstate-selftest)
+     - the reset of the timebase counter removed from a copy of mod_sequencer.v
+     - FOURSTATE FAIL dac_clk, X from 325 ns
+   * - tests/fourstate (make fourstate-selftest)
+     - the reset of the MISO register removed from a copy of spi_slave.v
+     - FOURSTATE FAIL spi_miso
+   * - scripts/check_hold_buffers.tcl (make selftest-checks)
+     - hold-named buffers added to 8.5% of the cell area
+     - FAIL hold_buffers, 8.50% (7.5% passes)
+   * - scripts/check_port_windows.tcl (make selftest-checks)
+     - 8 delay cells before pad_dac_data_5 and before pad_res_clk
+     - FAIL port_windows slow, 40 port and load cases outside 2.0 ns, dac_data[5] late and every res port early
+   * - scripts/check_port_windows.tcl, by hand
+     - 2 delay cells on dac_data[5]
+     - only clock 2 pF against data 10 pF misses (+2.876 ns), so a 10 pF case alone would not catch it
+   * - scripts/check_floorplan.tcl (make selftest-checks)
+     - two east pads swapped, 200 flops moved from chain 1 to chain 3, start database grown by 4%
+     - FAIL utilization 53.99%, FAIL pads east side not in the listed order, FAIL scan_chains 2001 1801 2001 2201
+   * - every check above
+     - a missing database, SPEF or tool
+     - FAIL with the missing item named
 
 The unit benches of the datapath and host side were each run against copies of the RTL with one deliberate fault
 (rounding constant, read at k = 0, FIFO pointer, restart point, row-read priority, R11 address guard, SPI held
 words reset by spi_csn, among others), and every copy failed. Two faults were not caught: a Gray pointer compared
 without its synchronizer, which RTL simulation cannot show and the crossing check covers, and a redundant flag that
 was then removed from the RTL.
+
+The self-tests run in `make check-final`, which `make signoff` calls. They need a placed database with stitched
+chains, the power-grid database and a database after the clock tree, all of which the flow writes.

@@ -9,3 +9,8 @@ final placement,3,placement,-0.075,-0.2,+2.974,-0.075,-0.2,-0.720,0.0999,-,21663
 clock tree,3,clock tree,-1.435,-13.6,-0.891,-1.435,-13.6,+0.017,-,-,2257870
 global route 5 iterations,3,global route,-,-,-,-,-,-,4636,-,-
 placement with scan chains,3,placement,-0.187,-,+2.903,-0.187,-,-0.677,-,-,-
+channels kept clear (global route check),3,global route,-,-,-,-,-,-,440 at 5 iterations; 0 at 30,-,-
+clock tree with gates moved,3,clock tree,-0.290,-1.2,+2.325,-0.290,-1.2,+0.031,-,-,2263925
+global route,3,global route,-1.006,-293.8,-,-,-,-0.291,0,-,-
+detailed route and antennas (extracted),3,detailed route,-1.738,-26.7,-,-,-,-0.173,0,0,-
+routed repair (extracted),3,eco,-0.044,-0.0,-,-,-,+0.016,0,0,-

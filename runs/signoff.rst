@@ -1,0 +1,121 @@
+Sign-off
+========
+
+The whole sign-off (`signoff run signoff/satipo.toml`, 8 jobs) was run on the repaired routed database of the run
+in route.rst, streamed with the kit's cells, sealed and filled by flow/finish.mk. The flow's scripts were those of
+commit 150bd1d, and the constraints, bench and sign-off configuration too. Every check but drc had finished after 54 minutes, the
+last of them LVS. DRC was still running after 70 minutes.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What failed
+   * - lock, design, bench, coverage, mutants
+     - pass
+     - mutants: 2 survivors of the general draw, 10 set aside by rule
+   * - size, structure, crossings, equiv, rtl
+     - pass
+     -
+   * - placement, macros, grid, antenna, parasitics, corners
+     - pass
+     -
+   * - power, ir
+     - pass
+     - static drop 0.93% on VDD and 0.84% on VSS, fed at the pads, against 3%
+   * - lvs
+     - pass
+     - 25 of 25 items
+   * - constrained, exceptions
+     - pass
+     - the multicycle paths to the forwarded data ports rest on the bench's assertion
+   * - gatesim
+     - fail, mended
+     - every run from random starts and from all ones (see below)
+   * - sdc
+     - fail, partly mended
+     - irq and the shift-mode tester ports (see below)
+   * - slack
+     - fail
+     - setup -0.525 ns (71 endpoints, TNS -7.25 ns) and recovery -0.114 ns (8 endpoints), func and bist, slow corner
+   * - electrical
+     - fail
+     - 170 slew and 69 capacitance misses at the slow corner, the spi_clk root at a fanout of 16
+   * - clocks
+     - fail
+     - one clock pin at 187.7 ps of slew at typical against 150 ps
+   * - routing
+     - fail
+     - top_layer: the 52 signal ports' bond pads are on TopMetal2
+   * - drc
+     - fail (density); not finished
+     - density: Metal2 at 29.1% over the die against 35%, and 17 markers in all (M2.j 1, M2Fil.h 11, M3Fil.h 4,
+       M4Fil.h 1). The back-end deck gave only Pad.fR markers (976) of the bond pads against the I/O cells, which
+       sign-off notes and does not count. The front-end deck and the extra rules were still running when this record
+       was written, so the DRC verdict is not known
+
+Every hold check passed in every mode at both corners, and shift and bist met setup apart from bist's share of
+func's paths.
+
+Causes and fixes
+----------------
+
+gatesim failed in every run from random starts and from all ones, for two faults of the bench rather than of the
+netlist. The result receiver took a res_valid pulse of the random start, before the first reset, for a one-byte
+record. The reset check expected TBL_DATA to read 0, although it reads the table memory, which reset does not
+clear (the interface description gave 0x0000). The receiver now ignores everything before the first reset, the
+check skips TBL_DATA, and the interface description says what TBL_DATA reads after reset. With that bench,
+`signoff run --only gatesim` on the same netlists passed all 16 items.
+
+sdc failed because irq's and the shift tester's budgets had been moved to the mean clock arrival, while sign-off
+holds a pad's budget against the clock pin unless its entry says otherwise. The shift budgets count from the clock
+pin again, and irq's entry in signoff/satipo.toml now says `against = "mean"`, since the host samples irq as an
+asynchronous level. `signoff run --only sdc` after the change passed the shift
+items, while irq still failed with its budget of [0, 0] ns against the mean arrival ("max above 0"), so irq stays
+in signoff/pending.
+
+The setup misses are in demodulator lane 0 and the recovery misses are on the reset of the Bessel read registers.
+The slew and capacitance misses come from the repair of the routed database, which ran with wire-load estimates
+for the nets taken from the SPEF (route.rst). They are the next work, by a repair with global-route or extracted
+parasitics that the resizer reads.
+
+The routing check counts the ports as signal wiring, and every signal port of this die is a bond pad on TopMetal2,
+so the locked top layer of Metal5 cannot be met by a padded design. The row in signoff/pending says so.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 2,837 x 2,837 um
+   * - core (L-shaped inside 2,116.8 x 2,116.8 um)
+     - 3.98 mm2
+   * - static IR drop, VDD and VSS
+     - 0.93% (11.1 mV), 0.84% (10.1 mV)
+   * - bench: longest fit, missed fits, BIST cycles
+     - 425 cycles, 0, 10,244 cycles
+   * - setup, func, slow corner
+     - -0.525 ns, TNS -7.25 ns
+   * - hold, every mode and corner
+     - met
+   * - hold buffers
+     - 0.7% of the standard-cell area after the tree, plus 376 in the routed repair
+   * - LVS
+     - clean
+
+Project checks on the final database
+------------------------------------
+
+`make check-hold` passed: 898 hold buffers, 14,664 um2 or 1.29% of the 1,134,773 um2 of standard cells, against 8%.
+`make check-ports` with the SPEF of the repaired database failed at the slow corner: with 10 pF on dac_clk and 2 pF
+on dac_data, seven data bits change up to 2.400 ns (dac_data[8]) before the clock's edge at the pins. Equal loads
+and the fast corner are within 2 ns (fast: -1.382 to +0.788 ns). The floorplan check and the self-tests of
+`make check-final` were not run on this database.

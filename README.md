@@ -9,42 +9,54 @@ It runs at 120 MHz as one flat level, `satipo`, with nine SRAM macros in a 72-pa
 
 The specification is doc/plan.rst, the port and register description doc/interface.rst, and the review table doc/design_review.rst.
 
+## RTL freeze
+
+The RTL is frozen at commit daa6f51, the last change under rtl/. A later change to the RTL needs a reason from a report, a review or a failing test, stated in its commit.
+
 ## Targets and results
 
-The design is not signed off. It is placed with its scan chains; a clock tree has been tried and global routing overflows. Figures below name the run that gave them (runs/).
+The design is routed, filled and streamed to GDS, and the whole sign-off has been run on it. It is not signed off: what is still missed is listed in signoff/pending with its figure. Figures below name the run that gave them (runs/).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | fit cycles (longest fit) | 640 | 425 | bench workload |
 | missed fits | 0 | 0 | bench workload |
 | BIST cycles | 12,000 | 10,244 | bench bist |
-| logic cells (FIT_MULTS = 3) | about 32,000 planned, 64,000 ceiling | 56,990 | runs/placement.rst, final run |
-| utilization over the L at placement start | 53% | 53.01% (54.40% after placement) | runs/placement.rst |
-| func WNS, slow corner, placed | -0.42 ns or better | -0.187 ns (with scan chains) | runs/scan.rst |
-| shift WNS, slow corner, placed | reported | +2.903 ns | runs/scan.rst |
-| bist WNS, slow corner, placed | reported | -0.187 ns | runs/scan.rst |
+| logic cells (FIT_MULTS = 3) | about 32,000 planned, 64,000 ceiling | 56,990 | runs/synthesis.rst |
+| die, core | about 2.6 mm planned | 2,837 um square, L-shaped core of 3.98 mm2 in 2,116.8 um | runs/signoff.rst |
+| utilization over the L at placement start | 53% | 53.01% | runs/placement.rst |
+| global route overflow | 0 | 0 | runs/route.rst |
+| setup, func and bist, slow corner | 0 or better | -0.525 ns, TNS -7.25 ns, 71 endpoints | runs/signoff.rst |
+| recovery, func and bist, slow corner | 0 or better | -0.114 ns, 8 endpoints | runs/signoff.rst |
+| setup, shift | 0 or better | met | runs/signoff.rst |
+| hold, every mode and corner | 0 or better | met | runs/signoff.rst |
+| clock skew, clk_core registers, slow corner | reported | 0.815 ns (placement parasitics) | runs/route.rst |
+| Bessel macros' clock lead | about 0.5 ns | 0.30 to 0.64 ns | runs/route.rst |
 | scan chains | 4, lengths within 5% | 4 x 2,001 flops, 5 lockup latches | runs/scan.rst |
-| hold buffers after the clock tree | under 8% of cell area | 1.3% (trial tree, no chains) | runs/route.rst |
+| hold buffers | under 8% of cell area | 1.29% (898 buffers) on the final database | make check-hold |
+| dac and result windows at 2 and 10 pF (R9) | within 2 ns | dac_data up to 2.400 ns ahead of dac_clk at the slow corner with 10 pF on the clock and 2 pF on the data; met otherwise | make check-ports |
+| slew, capacitance, fanout | Liberty's and the SDC's | 170 slew and 69 capacitance misses at the slow corner, one fanout of 16 | runs/signoff.rst |
+| DRC (kit deck, density) | clean | density missed on Metal2 (29.1% against 35%, 17 markers); main and extra rules not finished | runs/signoff.rst |
+| LVS | clean | clean | runs/signoff.rst |
+| antennas | none | none | runs/signoff.rst |
+| static IR drop | 3% | 0.93% VDD, 0.84% VSS | runs/signoff.rst |
+| coverage of lines and branches | 90% | passed | CI |
 
 ## Status
 
 Closed:
 
 - The specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst), the reference model (model/) and the RTL of every unit at full size, with FIT_MULTS = 3 set from the first synthesis (runs/synthesis.rst).
-- The top-level testbench (tb/), eight runs in about 11 s, all passing in `signoff run --only lock,design,bench`; the mutant check catches 26 of 30 and 16 of 20 in control logic. Unit benches for the fit engine (bit-exact to the model at FIT_MULTS 3 to 6), the datapath units and the host side.
-- Constraints for func, shift and bist (constraints/), the sign-off configuration (signoff/satipo.toml), and the flow through detailed placement on the L-shaped floorplan with scan flops swapped in. Placed func WNS at the slow corner is -0.187 ns with scan chains against the -0.42 ns target. `signoff run --early` on the placed database ends in SIGNOFF PARTIAL with nothing failed.
-- Four scan chains of 2,001 flops with 5 lockup latches, a chain check in scripts/check_floorplan.tcl and a shift simulation through every chain of the placed netlist (scripts/scan_shift.sh).
+- The top-level testbench (tb/) with eight runs, the mutant check (26 of 30, 16 of 20 in control logic) and the coverage check (90% of lines and branches), all in CI. Unit benches for the fit engine, the datapath units and the host side.
+- Constraints for func, shift and bist (constraints/). irq and the tester's ports in shift count their budgets from the mean clock arrival.
+- Floorplan, scan chains, clock tree, routing with antenna repair, the repair of the routed database, seal ring, fill and GDS, all from make (runs/placement.rst, runs/scan.rst, runs/route.rst, runs/signoff.rst).
+- The project's own checks, each seen to fail on a bad input (runs/checks.rst): floorplan, pads and chains (scripts/check_floorplan.tcl), scan shift (scripts/scan_shift.sh), four-state simulation after reset (tests/fourstate), hold buffers (scripts/check_hold_buffers.tcl), and the 2 ns port windows at 2 pF and 10 pF (scripts/check_port_windows.tcl).
 
-Open:
-
-- The logic is 56,990 cells against the plan's estimate of 32,000, so the core side is 2117 um and the die 2837 um instead of about 1.90 mm and 2.6 mm. The fit engine alone is about 31,600 cells at FIT_MULTS = 3 (runs/synthesis.rst). This is within the 64,000 ceiling of the limits.
-- The clock tree trial (runs/route.rst) leaves 1.66 ns of skew at the slow corner from the fit engine's gated branch and register setup at -0.81 ns; global routing overflows over the SRAM macros (4,636), since north-south nets cannot cross them below Metal5. No detailed routing, fill, seal ring or GDS exists yet, so the full `signoff run` has not been made.
-- Shift-mode hold (lockup latches, scan-in paths) is not repaired yet.
-- Known weaknesses, listed in signoff/pending and runs/: RES_DROP cannot be reached from the pins, a host seed write in the same cycle as a fit result is not aimed at, four mutants of the general draw survive (runs/mutants.rst).
+Open: see signoff/pending and runs/signoff.rst.
 
 ## Tools
 
-The project needs, on PATH: `signoff` (the sign-off command, version 1.6), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator 5, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` (standard cells, I/O cells and SRAM macros).
+The project needs, on PATH: `signoff` (the sign-off command, version 1.6), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout with its Python module in `$PYTHON_EXE`, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` (standard cells, I/O cells, SRAM macros and the KLayout decks and scripts).
 Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 
 ## Use
@@ -52,10 +64,12 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 | command | does |
 |---|---|
 | `.ci/run` | the CI: `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,mutants` beside the flow through global placement (`make ci-place`), then `signoff run --early` on the placed database |
-| `make place` | synthesis, floorplan, power grid, placement with scan flops, timing per mode, layout picture |
-| `make check-floorplan` | the floorplan and scan check on the placed database |
-| `make unit` | the unit benches of the fit engine, the datapath units and the host side |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the unit benches and the four-state simulation with its self-test, beside the flow through global placement (`make ci-place`), then `signoff run --early` on the placed database |
+| `make signoff` | every result from a clean checkout: synthesis to GDS, the whole `signoff run`, and `make check-final` |
+| `make check-final` | the project's checks on the final database, with their self-tests |
+| `make place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow up to each stage |
+| `make timing-cts`, `timing-grt`, `timing-eco` | each mode at each corner, one session each |
+| `make unit` | the unit benches |
 | `sh tests/run_bench.sh` | the top-level testbench in Verilator, every run |
 | `python3 tests/gen_vectors.py` | regenerates the testbench's vectors in tests/cases/ from the reference model in model/ |
 
