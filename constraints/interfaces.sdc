@@ -36,11 +36,8 @@ set_multicycle_path 0 -setup -start -to [get_ports {dac_data[*] res_data[*] res_
 set_multicycle_path -1 -hold -start -to [get_ports {dac_data[*] res_data[*] res_valid}]
 
 # interrupt
-# Its budget counts from the mean clock arrival at the core registers, so the tree's insertion is not charged to it.
-source /opt/signoff/sdc.tcl
-set core_arrival [at_mean_arrival clk_core]
-set_output_delay {*}$core_arrival -max 0.0 [get_ports irq]
-set_output_delay {*}$core_arrival -min 0.0 [get_ports irq]
+set_output_delay -clock clk_core -max 0.0 [get_ports irq]
+set_output_delay -clock clk_core -min 0.0 [get_ports irq]
 
 # Reset and sync are asynchronous to every clock, so only their delay into the chip is bounded and removal and hold
 # are not checked.

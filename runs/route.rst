@@ -143,9 +143,9 @@ Timing after the tree, one mode and corner a session (timing_tree.tcl, placement
      - +0.034
      - +0.031
 
-The misses are the fit engine's sum paths into the early g_sum registers. irq and the shift-mode tester ports now
-count their budgets from the mean clock arrival, so the tree's insertion no longer lands on them (the previous
-trial missed irq by 1.43 ns and spi_miso in shift by 0.89 ns).
+The misses are the fit engine's sum paths into the early g_sum registers. In this run irq and the shift-mode
+tester ports counted their budgets from the mean clock arrival. Sign-off holds those pad budgets against the clock
+pin, so the constraints went back to that after the run (runs/signoff.rst).
 
 Routing
 -------

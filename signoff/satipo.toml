@@ -54,12 +54,11 @@ modes = ["func", "bist"]
 input_ns = [0.0, 40.0]
 
 # irq is a level that the host samples asynchronously, so it is held only to settle at its
-# pin within the core period in which it is set, counted from the core's own mean clock arrival.
+# pin within the core period in which it is set.
 [[timing.port]]
 name = ["irq"]
 modes = ["func", "bist"]
 output_ns = [0.0, 0.0]
-against = "mean"
 
 # The tester drives inputs 5 to 15 ns after the clk_core edge and strobes outputs 15 ns
 # before the next one, which leaves each side 35 ns of the 50 ns shift period.

@@ -48,7 +48,7 @@ Closed:
 
 - The specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst), the reference model (model/) and the RTL of every unit at full size, with FIT_MULTS = 3 set from the first synthesis (runs/synthesis.rst).
 - The top-level testbench (tb/) with eight runs, the mutant check (26 of 30, 16 of 20 in control logic) and the coverage check (90% of lines and branches), all in CI. Unit benches for the fit engine, the datapath units and the host side.
-- Constraints for func, shift and bist (constraints/). irq and the tester's ports in shift count their budgets from the mean clock arrival.
+- Constraints for func, shift and bist (constraints/), with port budgets against the clock pins as sign-off holds them.
 - Floorplan, scan chains, clock tree, routing with antenna repair, the repair of the routed database, seal ring, fill and GDS, all from make (runs/placement.rst, runs/scan.rst, runs/route.rst, runs/signoff.rst).
 - The project's own checks, each seen to fail on a bad input (runs/checks.rst): floorplan, pads and chains (scripts/check_floorplan.tcl), scan shift (scripts/scan_shift.sh), four-state simulation after reset (tests/fourstate), hold buffers (scripts/check_hold_buffers.tcl), and the 2 ns port windows at 2 pF and 10 pF (scripts/check_port_windows.tcl).
 
