@@ -44,6 +44,10 @@ set_output_delay -clock clk_core -min 0.0 [get_ports irq]
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n sync}]
 set_false_path -hold -from [get_ports {rst_n sync}]
 
+# spi_csn also enters clk_core, through the synchronizer that clears the SPI block flag after a reset. The host may
+# move it 40 ns after the falling SCLK edge, so its bound is that input delay and one core period.
+set_max_delay 48.333 -ignore_clock_latency -from [get_ports spi_csn] -to [get_clocks clk_core]
+
 # Crossings between the core and the adc and spi clocks go through Gray pointers, toggle synchronizers and held data,
 # so each path is bounded to one core period and has no hold check.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks adc_dclk] -to [get_clocks clk_core]

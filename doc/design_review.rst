@@ -102,6 +102,37 @@ Satipo-DFMI specification now contains.
      - minor
      - The row read wins, and the table write waits for the next free cycle.
      - spi run, table written while fits run and read back
+   * - R13
+     - adc_dclk stops for 10 conversions at k = 30. k resumes at 31 while the drive index is 10 steps on, the
+       bank still closes after 64 frames and passes the sample count, and it is fitted as valid and stored as
+       the seed. Every later bank then has theta wrong by 56 degrees.
+     - serious
+     - A frame timer in the sequencer takes a frame as lost after 60 core cycles without one. The started banks
+       are cut and a restart is armed, which aligns k with the drive index at the next wrap.
+     - adc run, adc_dclk stopped for 10 conversions in a bank; mod_sequencer unit bench (lost)
+   * - R14
+     - Two chips share sync, one at k = 0 and one at k = 20. Each restarts k at the next wrap of its own drive
+       index, which k follows anyway, so they stay 20 samples apart, and the drive table is never restarted.
+     - moderate
+     - sync also restarts the drive index at the next conversion boundary, without touching the timebase, and k
+       restarts with it. The new bank reuses the cut bank, because the other one may still wait for its fits.
+     - sync run, with a sync at d = 63, one two frames after a closed bank and one long pulse;
+       mod_sequencer unit bench (sync, bank)
+   * - R15
+     - rst_n is pulsed early in a read frame and released while spi_csn is low and SCLK runs. The frame logic
+       starts on the next bit as a new command, and the rest of the read frame is long enough for a complete
+       write, for example a BIST start.
+     - moderate
+     - A block flag on clk_core, set by the chip reset and cleared only once spi_csn has been high, holds the
+       frame logic in reset, so SPI restarts only with a new frame.
+     - spi run, rst_n pulsed in a read frame whose tail holds a seed write; clk_rst unit bench
+   * - R16
+     - A BIST that drives only port A of the two-port accumulators misses a fault in port B's write driver or
+       decoder, which the demodulator uses for every write.
+     - serious
+     - The accumulator collars write through port B and read through port A, the ports that the demodulator
+       uses, and raise the BIST enables of both.
+     - bist run with a stuck data bit and a stuck address bit on port B of one accumulator
 
 The budgets recomputed in the same check close with the fixes above: core side and die, pad pitch, the Bessel
 and accumulator reads, hold repair at the macro inputs, BIST time, static IR drop and the MISO delay. Each is

@@ -123,6 +123,7 @@ A word that arrives with adc_frame low after channel 3 is dropped and counted in
 A frame cut short by an early adc_frame leaves the missing channels without a sample at that k, so their banks are not fitted.
 
 The chip requires no phase relation between adc_dclk and clk_core.
+A word is written into the FIFO on the rising adc_dclk edge after the one that captures it, so adc_dclk must run for one more period after the last word that is to count.
 Words pass through an 8-word dual-clock FIFO, and the sample index k (0 to 63) and the bank bit are counted from adc_frame at the FIFO output.
 k advances by one for each frame and wraps from 63 to 0, and the bank bit toggles at every wrap.
 
@@ -138,12 +139,24 @@ dac_data follows d from the drive table:
 where ``S(d) = round(8191 * sin(2 * pi * d / 64))`` and DAC_AMPL is unsigned in 0 to 2047.
 
 A restart aligns k with the drive index.
-It is armed by a rising edge on sync (synchronized into clk_core), by setting CTRL.RUN, by the end of a reset of the sample index or of the ADC path, and by the end of BIST.
+It is armed by a rising edge on sync (synchronized into clk_core), by setting CTRL.RUN, by the end of a reset of the sample index or of the ADC path, by the end of BIST, and by a lost frame (below).
 While a restart is armed, frames are not counted.
-The restart acts at the next wrap of d from 63 to 0: the next frame to start at the FIFO output gets k = 0 and the bank toggles.
+The restart acts at the next wrap of d to 0: the next frame to start at the FIFO output gets k = 0 and opens a new bank.
 A bank that a restart cuts short is not fitted.
+This includes a bank whose last frame is still arriving at the FIFO output when the restart is armed: the channels not yet received are cut.
 The forwarded clocks are not disturbed.
 When the adc_dclk edge that captures channel 0 of each frame lies more than 100 ns away from every rising edge of adc_cnv, the frame that gets k = 0 is the one converted at d = 0.
+
+A rising edge on sync also restarts the modulation.
+At the first count 0 after the synchronized edge, the drive index is set to restart, and at the end of that conversion period d goes to 0 instead of d + 1.
+dac_data then carries the word for d = 0, and the armed restart acts at this wrap.
+d = 0 therefore starts between 40 and 80 core cycles after the synchronized edge, on a count 0 of the chip's own timebase.
+Chips that share sync start their modulation, and k, within one conversion period of each other.
+The timebase, adc_cnv and dac_clk are not disturbed.
+While the sample index is in reset (RESET bit 1), sync is ignored, and a sync that is high when that reset ends is not taken as a rising edge.
+
+While k is counting, a frame must start at the FIFO output within 60 core cycles (1.5 conversion periods) of the previous one, or of the restart that opened the bank.
+Otherwise the frame is lost, for example because adc_dclk stopped: every started bank is cut short as by a restart, and a restart is armed, so k matches d again from the next wrap of d.
 
 Demodulation
 ------------
@@ -224,6 +237,7 @@ Bits after the last complete word are ignored.
 A frame cut short by spi_csn leaves the register file as it was before the unfinished word.
 
 The SPI frame logic is held in reset while rst_n is low or spi_csn is high.
+After rst_n rises it stays in reset until spi_csn has been high, so the rest of a frame that rst_n interrupts is ignored, whatever bits follow.
 A frame that starts at least 100 ns after rst_n rises is served in full, the first one included.
 Successive frames need spi_csn high for at least 100 ns between them.
 
@@ -358,6 +372,7 @@ BIST
 
 A write of 1 to BIST_CTRL bit 0 is a halt request.
 The sequencer's demodulator feed, the demodulator, the fit engine and the table loader stop at their next idle point, ADC words are dropped and counted, TABLE_VALID is cleared, and the controller runs March C- over all nine macros at once with the backgrounds 0x0000 and 0x5555 (replicated to the word width).
+On each accumulator the March writes go through port B and the reads through port A, the ports on which the demodulator writes and reads, so a fault in either port's decoder, driver or sense path is reported against that macro.
 When it ends, BIST_RESULT holds one fail bit per macro and the done bit, STATUS bit 1 and IRQ_STATUS bit 1 are set, and the functional paths restart.
 The table and accumulators hold test data after BIST, so the host must reload the table and set TABLE_VALID again.
 Banks that overlap the BIST run are sent as invalid records.
@@ -406,6 +421,8 @@ Collisions
      - the fit's result is written, then the host write is applied on top of it
    * - SPI frame while rst_n is low
      - ignored; spi_miso stays low
+   * - rst_n pulsed inside an SPI frame
+     - the frame is ignored up to the rising edge of spi_csn; spi_miso stays low
    * - SPI write during RESET bit 0 or bit 1
      - served normally; only the register file serves SPI
    * - BIST start while BIST is busy
@@ -417,4 +434,4 @@ Collisions
    * - BIST start during a record being sent
      - the record is completed; records already queued are sent
    * - sync during BIST
-     - the restart is armed and acts at the first wrap of d after BIST ends
+     - d restarts as usual; the restart of k is armed and acts at the first wrap of d after BIST ends

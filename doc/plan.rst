@@ -81,11 +81,24 @@ sample with k = 63 closes the bank, which is complete only if the counter shows 
 whose k = 63 sample is missing when k wraps has its bank closed as cut.
 
 A restart aligns k with d and leaves the timebase alone (R7). It is armed by the synchronized rising edge of sync,
-the rising edge of CTRL.RUN, the release of rst_dsp_n and the end of BIST. While it is armed, frames are neither
-counted nor reported as dropped. It acts at the next wrap of d from 63 to 0. Each started bank is then closed as
-cut, one channel per cycle, and the next frame to start gets k = 0. sync passes through a two-stage synchronizer,
-and its minimum high time of 20 ns spans two clk_core edges and is caught even when one edge falls within the
+the rising edge of CTRL.RUN, the release of rst_dsp_n, the end of BIST and a lost frame. While it is armed, frames
+are neither counted nor reported as dropped. Each started bank is closed as cut when the restart is armed, one
+channel per cycle, and the restart acts at the next wrap of d to 0, 13 cycles after it, when the d = 0 frame is
+near the FIFO output. The next frame to start gets k = 0. sync passes through a two-stage synchronizer, and its
+minimum high time of 20 ns spans two clk_core edges and is caught even when one edge falls within the
 metastability window of the first stage. While BIST holds a halt request, each word is dropped and counted.
+
+The synchronized sync edge also restarts d (R14). The request is taken at the next count 0, and for the rest of
+that conversion period the drive table is addressed at 0 instead of d + 1, so the bit-serial product is formed
+for d = 0 and d steps to 0 at the wrap. That wrap is the one at which the restart acts. The counter and the
+forwarded clocks run on, so sync cuts no pulse. The new bank goes into the bank that the restart cut, and into
+the other bank only when the last counted frame had k = 63, because a bank that closed a few conversions before
+the restart may still wait for its fits.
+
+A frame timer counts the core cycles since the last counted frame, or since the restart acted (R13). Frames
+follow each other every 40 cycles, moved by at most one adc_dclk period (10 cycles) and the synchronizers. After
+60 cycles without a frame the frame is taken as lost: the started banks are cut and a restart is armed, so that
+k cannot fall behind d without the bank being marked.
 
 Demodulator
 ~~~~~~~~~~~
@@ -474,6 +487,13 @@ spi_csn is high. It has no reset synchronizer, because SCLK runs only inside a f
 release only after two SCLK edges, losing the first bits of the first frame after each reset (R4). It leaves reset
 at the falling edge of spi_csn with SCLK low.
 
+rst_n may also rise inside a frame, with SCLK running. The frame logic would then start on an arbitrary bit, and
+the tail of a read frame is long enough to hold a complete write. A block flag in clk_rst on clk_core prevents
+this (R15). rst_core_n sets it, and it clears once spi_csn, brought in through a two-stage synchronizer, is
+high. The frame reset is held while the flag is set. The flag is released only while spi_csn holds the frame
+logic in reset anyway, so its release is never the edge that starts the frame logic, and the 100 ns that
+spi_csn stays high between frames leaves it ten core cycles to clear.
+
 Transfers to the core use a toggle handshake with held data. When the 16th bit of a write word has been
 sampled, the address and data are copied into held registers and a request flag toggles. A read frame toggles
 the request after its address, and again at the start of the last 8 bits of each word, for the word that
@@ -494,7 +514,7 @@ Clocks and resets unit
 ~~~~~~~~~~~~~~~~~~~~~~
 
 clk_rst holds the reset synchronizers of the core (rst_core_n from rst_n, and rst_dsp_n from rst_core_n and RESET
-bit 1), the test mux of spi_clk and the asynchronous SPI frame reset. In test mode all resets follow rst_n
+bit 1), the test mux of spi_clk and the asynchronous SPI frame reset with its block flag. In test mode all resets follow rst_n
 directly, and RESET bit 1 is ignored because its register is itself a scan flop. The spi_clk mux is placed beside
 the spi_sclk pad although it belongs to clk_rst. The reset synchronizers of the ADC domain and of the read side of
 the FIFO sit in adc_capture, and the forwarded-clock dividers in mod_sequencer and result_port.
@@ -542,6 +562,8 @@ RESET bit 0                clk_core, adc_dclk      asynchronous assertion into t
 rst_n                      pad, all domains        asynchronous assertion, release through reset_sync
 sync                       pad, clk_core           two-stage synchronizer, rising edge
 spi_csn                    pad, spi_sclk           asynchronous reset of the frame logic
+spi_csn                    pad, clk_core           two-stage synchronizer, level
+SPI block flag             clk_core, spi_sclk      asynchronous reset, released only while spi_csn is high
 =========================  ======================  ==================================================
 
 All crossing paths and the paths from rst_n and sync are bounded to a delay of one core period (8.333 ns) without
@@ -577,11 +599,12 @@ of each domain through a two-stage reset_sync, except in the SPI frame logic. Th
 the Satipo-DFMI interface, section Reset. Reset alone, each domain behaves as follows.
 
 * ADC domain (RESET bit 0). The pad registers, both sides of the FIFO and both pointer synchronizers are
-  cleared, and words arriving meanwhile are lost without being counted. The sample index keeps its value and the
-  end of this reset arms no restart. k then lags d by the frames lost. The host follows this reset with a sync
-  pulse or with RESET bit 1 to realign them.
+  cleared, and words arriving meanwhile are lost without being counted. The frame timer of the sequencer then
+  sees the lost frames, cuts the started banks and arms a restart, and the end of this reset arms one too, so k
+  is aligned with d again at the next wrap of d.
 * SPI domain (spi_csn high). Only the frame logic is cleared. The register file, the request flags and the
-  held registers keep their contents.
+  held registers keep their contents. After rst_n the frame logic stays in reset until spi_csn has been high
+  (R15), so the rest of a frame that rst_n cut is ignored.
 * Signal processing on clk_core (RESET bit 1). The sample tracking of mod_sequencer, harm_demod, fit_engine with
   its queue and seed store, and result_port with a record being sent are cleared. res_data and res_valid fall at
   the next rising edge of res_clk. The timebase, the forwarded clocks, reg_file, the SPI handshake, mbist_ctrl and
@@ -909,5 +932,5 @@ clock insertion at each interface's port registers is reported by flow/timing_tr
 Status
 ------
 
-RTL freeze: declared at commit daa6f51, the last change under rtl/. From here on, a change to the RTL needs a
-reason from a report, a review or a failing test, given in its commit.
+RTL freeze: declared at commit daa6f51. From here on, a change to the RTL needs a reason from a report, a review
+or a failing test, given in its commit. The fixes of R13 to R15 (see the design review) are the first such change.

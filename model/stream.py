@@ -9,8 +9,10 @@ def track(frames, first_count=0, table_valid=True, stop=False):
 
     frames lists the words of each frame as delivered, counted from the word
     with adc_frame high (4 for a whole frame, fewer for one cut short, more
-    when stray words follow). stop cuts the banks left open at the end, as a
-    later restart, RUN low or a BIST halt does.
+    when stray words follow). None stands for a conversion whose frame never
+    came: the started banks are cut and a restart is armed, so tracking ends
+    there and goes on with a new call after the restart. stop cuts the banks
+    left open at the end, as a later restart, RUN low or a BIST halt does.
 
     Returns (records, drops). Each record is a dict with channel, count (bank
     count mod 4), cut, table_invalid and valid, in the order the banks end.
@@ -32,6 +34,9 @@ def track(frames, first_count=0, table_valid=True, stop=False):
         counts[channel] = 0
 
     for words in frames:
+        if words is None:
+            stop = True
+            break
         if k == SAMPLES - 1:
             for channel in range(CHANNELS):
                 if counts[channel]:

@@ -13,6 +13,8 @@ module clk_rst (
 );
 
   wire dsp_reset_source_n;
+  wire csn_synced;
+  reg  spi_block;
 
   // core reset
   reset_sync u_core_reset (
@@ -40,7 +42,29 @@ module clk_rst (
     .X (spi_clk)
   );
 
+  // spi block after reset
+  synchronizer #(
+    .WIDTH (1),
+    .STAGES(2)
+  ) u_csn_synchronizer (
+    .clk  (clk_core),
+    .rst_n(rst_core_n),
+    .d    (spi_csn),
+    .q    (csn_synced)
+  );
+
+  // spi_block is cleared only while spi_csn is high, which holds the frame logic in reset
+  // by itself, so its release never starts a frame. The 100 ns minimum of spi_csn high
+  // leaves twelve core cycles for the synchronizer.
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      spi_block <= 1'b1;
+    end else if (csn_synced) begin
+      spi_block <= 1'b0;
+    end
+  end
+
   // spi frame reset, released by the falling edge of spi_csn while sclk is idle
-  assign rst_spi_n = rst_n & (test_mode | ~spi_csn);
+  assign rst_spi_n = rst_n & (test_mode | (~spi_csn & ~spi_block));
 
 endmodule

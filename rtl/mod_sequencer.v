@@ -39,6 +39,9 @@ module mod_sequencer (
   // adc pads to the fifo output, so a frame is placed as its capture edge lies.
   localparam [5:0] RESTART_COUNT = 6'd13;
 
+  // a frame later than 1.5 conversion periods is lost
+  localparam [5:0] FRAME_TIMEOUT = 6'd60;
+
   localparam [2:0] POSITION_STRAY = 3'd4;
   localparam [2:0] POSITION_UNKNOWN = 3'd5;
 
@@ -46,6 +49,8 @@ module mod_sequencer (
   reg  [5:0]  drive_index;
   wire        count_wrap;
   wire        drive_wrap;
+  reg         drive_restart_request;
+  reg         drive_restart;
   reg         wrap_seen;
   wire [5:0]  drive_index_next;
   wire [13:0] sine_next;
@@ -56,7 +61,10 @@ module mod_sequencer (
   wire [25:0] drive_rounded;
 
   wire        sync_synced;
+  wire        sync_settled;
+  wire        sync_level;
   reg         sync_delayed;
+  wire        sync_rise;
   reg         run_delayed;
   reg         halt_delayed;
   wire        arm_event;
@@ -69,10 +77,14 @@ module mod_sequencer (
   wire        tracking;
   wire        stop_tracking;
   wire        restart_act;
+  reg  [5:0]  frame_timer;
+  wire        frame_timing;
+  wire        frame_lost;
 
   reg  [2:0]  position;
   reg  [5:0]  k;
   reg         bank;
+  wire        next_bank;
   reg  [1:0]  bank_counter;
   reg  [6:0]  channel_count_0;
   reg  [6:0]  channel_count_1;
@@ -115,12 +127,33 @@ module mod_sequencer (
   wire        skid_push;
   wire        skid_full;
 
-  // timebase, never restarted
+  // timebase, the count is never restarted
   assign count_wrap = (count == LAST_COUNT);
-  assign drive_index_next = drive_index + 6'd1;
+  assign drive_index_next = drive_restart ? 6'd0 : drive_index + 6'd1;
 
-  // the first edge after reset also wraps d, but rst_dsp_n is still low then
-  assign drive_wrap = count_wrap & (drive_index == 6'd63);
+  // the first edge after reset also wraps d, but rst_dsp_n is still low then. A wrap with a
+  // sync restart still pending is skipped, because d restarts again one period later.
+  assign drive_wrap = count_wrap & (drive_index_next == 6'd0) & ~drive_restart_request;
+
+  // drive index restart by sync
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drive_restart_request <= 1'b0;
+      drive_restart <= 1'b0;
+    end else begin
+      if (count == 6'd0) begin
+        drive_restart_request <= 1'b0;
+      end else if (sync_rise) begin
+        drive_restart_request <= 1'b1;
+      end
+      // taken only at count 0 and held to the wrap, so that counts 1 to 12 multiply the word of d = 0
+      if (count == 6'd0) begin
+        drive_restart <= drive_restart_request | sync_rise;
+      end else if (count_wrap) begin
+        drive_restart <= 1'b0;
+      end
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,30 +217,35 @@ module mod_sequencer (
 
   // restart requests
   synchronizer #(
-    .WIDTH (1),
+    .WIDTH (2),
     .STAGES(2)
   ) u_sync_synchronizer (
     .clk  (clk),
     .rst_n(rst_dsp_n),
-    .d    (sync),
-    .q    (sync_synced)
+    .d    ({1'b1, sync}),
+    .q    ({sync_settled, sync_synced})
   );
+
+  // sync counts as high until the synchronizer has settled after rst_dsp_n, because a sync
+  // held high through the reset must not be taken for a rising edge (it would restart d)
+  assign sync_level = sync_synced | ~sync_settled;
+  assign sync_rise = sync_level & ~sync_delayed;
 
   always @(posedge clk or negedge rst_dsp_n) begin
     if (!rst_dsp_n) begin
-      sync_delayed <= 1'b0;
+      sync_delayed <= 1'b1;
       run_delayed <= 1'b0;
       halt_delayed <= 1'b0;
       adc_reset_delayed <= 1'b0;
     end else begin
-      sync_delayed <= sync_synced;
+      sync_delayed <= sync_level;
       run_delayed <= run;
       halt_delayed <= halt_req;
       adc_reset_delayed <= adc_reset;
     end
   end
 
-  assign arm_event = (sync_synced & ~sync_delayed) | (run & ~run_delayed) | (halt_delayed & ~halt_req) | (adc_reset_delayed & ~adc_reset);
+  assign arm_event = sync_rise | frame_lost | (run & ~run_delayed) | (halt_delayed & ~halt_req) | (adc_reset_delayed & ~adc_reset);
   assign hold = ~run | halt_req | adc_reset;
   assign restart_point = wrap_seen & (count == RESTART_COUNT) & (drive_index == 6'd0);
   assign tracking = ~armed;
@@ -237,6 +275,20 @@ module mod_sequencer (
     end
   end
 
+  // lost frame
+  assign frame_timing = tracking & (fresh | frame_open);
+  assign frame_lost = frame_timing & (frame_timer == FRAME_TIMEOUT);
+
+  always @(posedge clk or negedge rst_dsp_n) begin
+    if (!rst_dsp_n) begin
+      frame_timer <= 6'd0;
+    end else if (counted_frame | ~frame_timing) begin
+      frame_timer <= 6'd0;
+    end else begin
+      frame_timer <= frame_timer + 6'd1;
+    end
+  end
+
   // word position in the frame
   assign frame_start = word_valid & word_frame & ~halt_req;
   assign channel_word = word_valid & ~word_frame & ~halt_req & (position < POSITION_STRAY);
@@ -256,11 +308,14 @@ module mod_sequencer (
   assign counted_frame = frame_start & tracking & ~hold & ~arm_event & (fresh | frame_open);
   assign k_wrap = fresh | (k == 6'd63);
 
+  // a restart reuses a bank that was cut or never used, because the other one may still be fitted
+  assign next_bank = bank ^ (k == 6'd63);
+
   always @(posedge clk or negedge rst_dsp_n) begin
     if (!rst_dsp_n) begin
       frame_open <= 1'b0;
       k <= 6'd0;
-      bank <= 1'b1;
+      bank <= 1'b0;
       bank_counter <= 2'd3;
     end else if (stop_tracking | armed) begin
       frame_open <= 1'b0;
@@ -268,7 +323,7 @@ module mod_sequencer (
       frame_open <= 1'b1;
       if (k_wrap) begin
         k <= 6'd0;
-        bank <= ~bank;
+        bank <= next_bank;
         bank_counter <= bank_counter + 2'd1;
       end else begin
         k <= k + 6'd1;
@@ -279,7 +334,7 @@ module mod_sequencer (
   // samples
   assign sample_channel = word_frame ? 2'd0 : position[1:0];
   assign sample_k = (word_frame & k_wrap) ? 6'd0 : (word_frame ? k + 6'd1 : k);
-  assign sample_bank = (word_frame & k_wrap) ? ~bank : bank;
+  assign sample_bank = (word_frame & k_wrap) ? next_bank : bank;
   assign sample_bank_count = (word_frame & k_wrap) ? bank_counter + 2'd1 : bank_counter;
   assign take_sample = counted_frame | (channel_word & tracking & ~hold & ~arm_event & frame_open);
 

@@ -118,6 +118,18 @@ reason = "outside pin, asynchronous to every clock"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["spi_csn"]
+to = ["u_core.u_clk_rst.*"]
+reason = "SPI chip select into clk_core, where its level clears the SPI block flag after a reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clk_rst.spi_block"]
+to = ["u_core.u_spi_slave.*"]
+reason = "SPI block flag, an asynchronous reset of the frame logic that is released only while spi_csn high holds the same logic in reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.u_adc_capture.write_gray*", "u_core.u_adc_capture.read_gray*",
         "u_core.u_adc_capture.write_pointer*", "u_core.u_adc_capture.read_pointer*"]
 reason = "FIFO Gray pointers, one bit changes per push or pop; synthesis may merge a Gray MSB with the equal binary MSB, so either name can launch it"

@@ -317,6 +317,14 @@ module satipo_tb;
     end
   endfunction
 
+  // no frame within 60 core cycles while k counts: every started bank is cut and a restart is armed
+  function automatic void model_lost_frame();
+    if (m_run && m_counting && !m_armed && !m_halt && !m_dsp_reset && m_strict) begin
+      cut_open_banks(0);
+      m_armed = 1;
+    end
+  endfunction
+
   // reset of the whole chip
   function automatic void model_chip_reset();
     model_clear();
@@ -353,12 +361,53 @@ module satipo_tb;
     dac_cand = '0;
   endfunction
 
+  // sync restart of the drive index
+  localparam int SYNC_EARLIEST = 40;
+  localparam int SYNC_LATEST = 83;
+  bit sync_due;
+  real sync_edge_at;
+  int sync_judged;
+  int sync_restarts;
+
+  function automatic bit drive_fits(int v, int d);
+    return v == drive(dac_ampl_now, d) || (dac_ampl_pending > 0 && v == drive(dac_ampl_old, d));
+  endfunction
+
+  // d = 0 must start on a count 0 between 40 and 80 core cycles after the synchronized edge, that is within
+  // SYNC_EARLIEST and SYNC_LATEST cycles of the pin edge. The edge came one cycle before the monitor saw it.
+  function automatic int drive_after_sync(int v, int d);
+    real offset = ($realtime - tcore - sync_edge_at) / tcore;
+    bit restart_fits;
+    bit next_fits;
+    bit last;
+    if (offset < SYNC_EARLIEST)
+      return d;
+    restart_fits = drive_fits(v, 0);
+    next_fits = drive_fits(v, d);
+    last = offset + 40.0 > SYNC_LATEST;
+    if (restart_fits && next_fits)
+      fail($sformatf("sync placed where the restart cannot be told from drive index %0d", d));
+    if (restart_fits) begin
+      sync_due = 0;
+      sync_restarts++;
+      $display("note %s: drive index restarted %0.1f core cycles after sync", now_text(), offset);
+      return 0;
+    end
+    if (last) begin
+      fail($sformatf("no drive restart within %0d core cycles of sync (dac_data %0d, drive index %0d)", SYNC_LATEST, v, d));
+      sync_due = 0;
+    end
+    return d;
+  endfunction
+
   function automatic void dac_edge(int v);
     logic [63:0] cand;
     dac_edges++;
     if (dac_locked) begin
       int d;
       d = (dac_d + 1) % 64;
+      if (sync_due)
+        d = drive_after_sync(v, d);
       if (v == drive(dac_ampl_now, d)) begin
         if (dac_ampl_pending > 0 && v != drive(dac_ampl_old, d))
           dac_ampl_pending = 0;
@@ -390,9 +439,11 @@ module satipo_tb;
             dac_d = d;
       end
     end
+    // a wrap between sync and the restart of d is not the one at which k restarts
     if (dac_locked && dac_d == 0) begin
       dac_period++;
-      model_wrap();
+      if (!sync_due)
+        model_wrap();
     end
   endfunction
 
@@ -546,6 +597,8 @@ module satipo_tb;
   int fault_period;
   int fault_d;
   int fault_done;
+  int fault_length;
+  int skip_left;
 
   always @(posedge adc_cnv) begin
     conversion_t e;
@@ -583,12 +636,25 @@ module satipo_tb;
       while (conversions.size() == 0)
         @(conversion_count);
       e = conversions.pop_front();
+
+      // adc_dclk stopped for fault_length conversions
+      if (fault_kind == 3 && e.locked && e.p == fault_period && e.d == fault_d) begin
+        skip_left = fault_length;
+        fault_done++;
+        fault_kind = 0;
+      end
+      if (skip_left > 0) begin
+        skip_left--;
+        model_lost_frame();
+        continue;
+      end
+
       start = e.t + adc_latency(e.t);
       if (start < adc_free_at)
         start = adc_free_at;
       words = 4;
       spacing = DCLK;
-      if (fault_kind != 0 && e.locked && e.p == fault_period && e.d == fault_d) begin
+      if ((fault_kind == 1 || fault_kind == 2) && e.locked && e.p == fault_period && e.d == fault_d) begin
         if (fault_kind == 1) begin
           words = 5;
           spacing = 62.0;
@@ -773,6 +839,8 @@ module satipo_tb;
   int spi_extra;
   int spi_requests;
   int spi_done;
+  bit spi_raw;
+  bit spi_bits [$];
 
   // cut gives the sclk cycles after which spi_csn rises early, or -1
   task automatic spi_frame(input bit is_read, input int addr, input int words, input int cut, input int extra_bits);
@@ -794,14 +862,16 @@ module satipo_tb;
       bit served;
       while (spi_done == spi_requests)
         @(spi_requests);
-      nbits = 8 + (spi_is_read ? 8 : 0) + 16 * spi_words + spi_extra;
+      nbits = spi_raw ? spi_bits.size() : 8 + (spi_is_read ? 8 : 0) + 16 * spi_words + spi_extra;
       limit = (spi_cut >= 0) ? spi_cut : nbits;
       served = rst_n;
       spi_rq.delete();
       spi_csn = 1'b0;
       for (int i = 0; i < limit; i++) begin
         logic b;
-        if (i == 0)
+        if (spi_raw)
+          b = spi_bits[i];
+        else if (i == 0)
           b = spi_is_read;
         else if (i < 8)
           b = spi_addr[7 - i];
@@ -811,15 +881,18 @@ module satipo_tb;
           b = 1'($urandom);
         spi_mosi = b;
         #(SPI_HALF);
-        if (spi_is_read && i >= 16) begin
+        if (!spi_raw && spi_is_read && i >= 16) begin
           word_in = {word_in[14:0], spi_miso};
         end else if (spi_miso !== 1'b0) begin
-          fail($sformatf("spi_miso high in bit %0d of a %s frame to %h", i, spi_is_read ? "read" : "write", spi_addr));
+          if (spi_raw)
+            fail($sformatf("spi_miso high in bit %0d of a frame that rst_n interrupted", i));
+          else
+            fail($sformatf("spi_miso high in bit %0d of a %s frame to %h", i, spi_is_read ? "read" : "write", spi_addr));
         end
         spi_sclk = 1'b1;
-        if (!spi_is_read && i >= 8 && i - 8 < 16 * spi_words && (i - 8) % 16 == 15 && served && rst_n)
+        if (!spi_raw && !spi_is_read && i >= 8 && i - 8 < 16 * spi_words && (i - 8) % 16 == 15 && served && rst_n)
           host_write_effect(spi_addr, spi_wq[(i - 8) / 16]);
-        if (spi_is_read && i >= 16 && (i - 16) % 16 == 15 && i - 16 < 16 * spi_words) begin
+        if (!spi_raw && spi_is_read && i >= 16 && (i - 16) % 16 == 15 && i - 16 < 16 * spi_words) begin
           spi_rq.push_back(word_in);
           if (spi_addr == ADDR_TBL_DATA && !bist_busy)
             sh_tbl_ptr = next_pointer(sh_tbl_ptr);
@@ -835,6 +908,14 @@ module satipo_tb;
       spi_done = spi_requests;
     end
   end
+
+  // bits sent as they are, with no register effect in the model
+  task automatic spi_raw_frame(input bit bits [$]);
+    spi_bits = bits;
+    spi_raw = 1;
+    spi_frame(0, 0, 0, -1, 0);
+    spi_raw = 0;
+  endtask
 
   task automatic spi_write(input int addr, input logic [15:0] data);
     spi_wq.delete();
@@ -979,10 +1060,25 @@ module satipo_tb;
     repeat (n) wait_d(0);
   endtask
 
+  // sync is judged only while the drive index is known and the sample index is out of reset
+  task automatic pulse_sync(input real width);
+    #(2.0);
+    sync = 1'b1;
+    if (dac_locked && !m_dsp_reset) begin
+      sync_due = 1;
+      sync_edge_at = $realtime;
+      sync_judged++;
+    end
+    arm_restart();
+    #(width);
+    sync = 1'b0;
+  endtask
+
   task automatic pulse_rst_n(input real low_ns);
     rst_n = 1'b0;
     model_chip_reset();
     dac_unlock();
+    sync_due = 0;
     dac_ampl_now = 0;
     dac_ampl_pending = 0;
     rx.delete();
@@ -1176,6 +1272,16 @@ module satipo_tb;
         fail($sformatf("BIST with macro %0d corrupted took %0d cycles, the clean run %0d", m, cycles, first));
     end
 
+    // port B write faults on two different accumulators, each reported against that macro alone
+    port_b_macro = $urandom_range(5, 8);
+    for (int kind = 1; kind <= 2; kind++) begin
+      port_b_fault = kind;
+      run_one_bist(9'(1 << port_b_macro), 0, cycles);
+      port_b_macro = 5 + (port_b_macro - 5 + $urandom_range(1, 3)) % 4;
+    end
+    port_b_macro = -1;
+    port_b_fault = 0;
+
     // halt in mid-traffic, then reload
     start_run();
     load_table();
@@ -1186,10 +1292,8 @@ module satipo_tb;
     fork
       begin
         #(40000.0);
-        sync = 1'b1;
-        #(20.0);
-        sync = 1'b0;
-        arm_restart();
+        wait_d(10);
+        pulse_sync(20.0);
       end
     join_none
     run_one_bist(9'h000, 0, cycles);
@@ -1357,32 +1461,84 @@ module satipo_tb;
         if (value !== seed_now[c][f])
           fail($sformatf("seed %0d.%0d reads %h, last result %h", c, f, value, seed_now[c][f]));
       end
+
+    // rst_n inside a read frame, the rest of which would make a write and then a read
+    spi_reset_in_frame(0);
+    expect_read(ADDR_SEED + 2, 16'h3000, 16'hFFFF);
+    expect_read(ADDR_STATUS, 16'h0000, 16'h00F7);
+    spi_reset_in_frame(1);
+    expect_read(ADDR_ID, 16'h5D40, 16'hFFFF);
+    spi_write(ADDR_DAC_AMPL, 16'(WORK_AMPL));
+    expect_read(ADDR_DAC_AMPL, 16'(WORK_AMPL), 16'hFFFF);
+  endtask
+
+  // rst_n falls 20 ns after the rising spi_sclk of bit 1 to 3 and rises while spi_csn is low and spi_sclk runs.
+  // The frame logic would take the bits from the first rising spi_sclk after that as a frame of their own.
+  task automatic spi_reset_in_frame(input bit tail_read);
+    bit bits [$];
+    int at = $urandom_range(1, 3);
+    real low = 200.0 + $urandom_range(0, 70);
+    logic [6:0] addr = tail_read ? 7'(ADDR_ID) : 7'(ADDR_SEED + 2);
+    logic [15:0] word = 16'h1234;
+    bits.push_back(1'b1);
+    for (int i = 1; i < at + 3; i++)
+      bits.push_back(1'($urandom));
+    bits.push_back(tail_read);
+    for (int i = 6; i >= 0; i--)
+      bits.push_back(addr[i]);
+    if (tail_read)
+      for (int i = 0; i < 8; i++)
+        bits.push_back(1'b0);
+    for (int i = 15; i >= 0; i--)
+      bits.push_back(word[i]);
+    fork
+      spi_raw_frame(bits);
+      begin
+        repeat (at + 1)
+          @(posedge spi_sclk);
+        #(20.0);
+        pulse_rst_n(low);
+      end
+    join
   endtask
 
   task automatic run_sync();
+    int d;
     bring_up();
     start_run();
     load_table();
     enable_fits();
     wait_periods(2);
 
-    // sync in mid-period cuts the bank
-    wait_d(30);
-    sync = 1'b1;
-    #(20.0);
-    sync = 1'b0;
-    arm_restart();
+    // sync in mid-period cuts the bank and restarts d
+    wait_d(26);
+    pulse_sync(20.0);
     wait_periods(2);
-    wait_d($urandom_range(8, 50));
-    sync = 1'b1;
-    #(25.0);
-    sync = 1'b0;
-    arm_restart();
+
+    // any drive index and phase whose restart word differs from the next drive words
+    d = $urandom_range(2, 55);
+    if (d > 28)
+      d += 4;
+    wait_d(d);
+    wait_cycles($urandom_range(0, 39));
+    pulse_sync(25.0);
+    wait_periods(2);
+
+    // at d = 63 the wrap that follows is not the restart
+    wait_d(63);
+    wait_cycles(4);
+    pulse_sync(20.0);
+    wait_periods(3);
+
+    // two frames into the bank after one that closed normally, whose fits are still queued
+    wait_d(2);
+    wait_cycles(6);
+    pulse_sync(20.0);
+    wait_periods(2);
+
+    // a long pulse restarts d from its rising edge
     wait_d(50);
-    sync = 1'b1;
-    #(40.0);
-    sync = 1'b0;
-    arm_restart();
+    pulse_sync(2000.0);
     wait_periods(3);
 
     // RUN low and high again
@@ -1393,10 +1549,13 @@ module satipo_tb;
     set_ctrl(16'h0003);
     wait_periods(3);
     drain(2);
+    if (sync_judged != 5 || sync_restarts != 5)
+      fail($sformatf("%0d drive restarts seen for %0d sync edges, expected 5", sync_restarts, sync_judged));
   endtask
 
   task automatic run_adc();
     logic [15:0] value;
+    int fitted;
     bring_up();
     spi_write(ADDR_IRQ_MASK, 16'h0004);
     start_run();
@@ -1429,9 +1588,27 @@ module satipo_tb;
     expect_read(ADDR_ADC_DROP, 16'h0001, 16'hFFFF);
     spi_write(ADDR_ADC_DROP, 16'h0000);
     expect_read(ADDR_ADC_DROP, 16'h0000, 16'hFFFF);
-    if (fault_done != 3)
-      fail($sformatf("only %0d of 3 bad frames were sent", fault_done));
+
+    // adc_dclk stopped for ten conversions in mid-bank, then across the wrap of d
+    wait_d(10);
+    fault_period = dac_period;
+    fault_d = 30;
+    fault_length = 10;
+    fault_kind = 3;
+    wait_periods(2);
+    fitted = valid_records;
+    wait_d(10);
+    fault_period = dac_period;
+    fault_d = 58;
+    fault_length = 10;
+    fault_kind = 3;
+    wait_periods(3);
     drain(2);
+    if (valid_records < fitted + 8)
+      fail($sformatf("%0d valid records after the clock stopped, expected at least 8", valid_records - fitted));
+    expect_read(ADDR_ADC_DROP, 16'h0000, 16'hFFFF);
+    if (fault_done != 5)
+      fail($sformatf("only %0d of 5 bad frames were sent", fault_done));
   endtask
 
   // resets
@@ -1499,7 +1676,9 @@ module satipo_tb;
     set_ctrl(16'h0001);
     wait_d(59);
     wait_cycles(28 + $urandom_range(0, 80));
+    // sync is ignored while the sample index is in reset
     spi_write(ADDR_RESET, 16'h0002);
+    pulse_sync(20.0);
     spi_write(ADDR_RESET, 16'h0000);
     check_first_frame();
     expect_read(ADDR_SEED + 8 * 3 + 3, 16'h1000, 16'hFFFF);
@@ -1568,6 +1747,13 @@ module satipo_tb;
       void'($urandom(run_seed));
     adc_drift_offset = 1000.0 * (run_seed % 97);
     fault_kind = 0;
+    skip_left = 0;
+    spi_raw = 0;
+    sync_due = 0;
+    sync_judged = 0;
+    sync_restarts = 0;
+    port_b_macro = -1;
+    port_b_fault = 0;
     for (int c = 0; c < 4; c++)
       for (int f = 0; f < 5; f++)
         seed_changed[c][f] = -1.0e9;

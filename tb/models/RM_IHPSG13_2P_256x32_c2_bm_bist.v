@@ -72,13 +72,23 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     end
   end
 
+  // port B write driver and decoder faults, chosen by the bench
+  reg [31:0] stuck_b;
+  reg [7:0] decoded_b;
+
   always @(posedge clk_b) begin
+    stuck_b = 32'd0;
+    decoded_b = addr_b;
+    if (satipo_tb_pkg::port_b_macro == identity && satipo_tb_pkg::port_b_fault == 1)
+      stuck_b = 32'd1 << (identity * 5 % 32);
+    if (satipo_tb_pkg::port_b_macro == identity && satipo_tb_pkg::port_b_fault == 2)
+      decoded_b = addr_b & ~(8'd1 << (identity % 8));
     if (men_b && wen_b) begin
-      memory[addr_b] <= (memory[addr_b] & ~mask_b) | (din_b & mask_b);
+      memory[decoded_b] <= (memory[decoded_b] & ~mask_b) | (din_b & mask_b) | stuck_b;
       if (ren_b)
-        read_reg_b <= ((memory[addr_b] & ~mask_b) | (din_b & mask_b)) ^ fault;
+        read_reg_b <= ((memory[decoded_b] & ~mask_b) | (din_b & mask_b) | stuck_b) ^ fault;
     end else if (men_b && ren_b) begin
-      read_reg_b <= memory[addr_b] ^ fault;
+      read_reg_b <= memory[decoded_b] ^ fault;
     end
   end
 

@@ -16,6 +16,7 @@ module adc_restart_tb;
   wire [1:0]  smp_channel;
   wire [5:0]  smp_k;
   wire        adc_cnv;
+  wire [11:0] dac_data;
   wire        adc_drop;
 
   adc_capture u_adc_capture (
@@ -42,7 +43,7 @@ module adc_restart_tb;
     .run             (1'b1),
     .adc_reset       (1'b0),
     .table_valid     (1'b1),
-    .dac_ampl        (11'd0),
+    .dac_ampl        (11'd2047),
     .halt_req        (1'b0),
     .halt_ack_feed   (),
     .word_valid      (word_valid),
@@ -64,7 +65,7 @@ module adc_restart_tb;
     .bank_count      (),
     .adc_cnv         (adc_cnv),
     .dac_clk         (),
-    .dac_data        ()
+    .dac_data        (dac_data)
   );
 
   integer errors;
@@ -112,13 +113,63 @@ module adc_restart_tb;
     end
   end
 
+  // drive index of each conversion, read from dac_data at DAC_AMPL 2047. d may restart only
+  // 40 to 80 cycles after a sync edge, plus the synchronizer.
+  reg [11:0] drive [0:383];
+  integer    cycle;
+  integer    conversion;
+  integer    d;
+  integer    prediction;
+  integer    d_of [0:1023];
+  integer    sync_cycle;
+  integer    restarts;
+  reg        sync_pending;
+  reg        zero_in_window;
+  reg        cnv_before;
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    cnv_before <= adc_cnv;
+    if (adc_cnv && !cnv_before) begin
+      prediction = (d + 1) % 64;
+      if (sync_pending && cycle - sync_cycle > 84) begin
+        if (!zero_in_window) begin
+          $display("ERROR d did not restart within 80 cycles of the sync edge at cycle %0d", sync_cycle);
+          errors = errors + 1;
+        end
+        sync_pending = 1'b0;
+        restarts = restarts + 1;
+      end
+      if (sync_pending && cycle - sync_cycle >= 40 && dac_data === drive[192] && drive[192 + prediction] !== drive[192]) begin
+        d = 0;
+        sync_pending = 1'b0;
+        restarts = restarts + 1;
+      end else begin
+        d = prediction;
+        if (dac_data !== drive[192 + d]) begin
+          $display("ERROR dac_data %h at conversion %0d, expected %h for d %0d", dac_data, conversion, drive[192 + d], d);
+          errors = errors + 1;
+        end
+        if (sync_pending && cycle - sync_cycle >= 40 && d == 0) begin
+          zero_in_window = 1'b1;
+        end
+        if (sync_pending && cycle - sync_cycle >= 40 && d == 32) begin
+          $display("ERROR sync puts d = 32 in the restart window, where its word equals that of d = 0");
+          errors = errors + 1;
+        end
+      end
+      d_of[conversion % 1024] = d;
+      conversion = conversion + 1;
+    end
+  end
+
   // every sample must carry k equal to the drive index of its conversion
   always @(posedge clk_core) begin
     if (smp_valid) begin
       samples <= samples + 1;
-      if (smp_k != smp_data[7:2] || smp_channel != smp_data[1:0]) begin
-        $display("ERROR offset %0d ns: word %h of conversion %0d taken at k %0d channel %0d",
-                 offset, smp_data, smp_data[15:2], smp_k, smp_channel);
+      if (smp_k != d_of[smp_data[11:2]] || smp_channel != smp_data[1:0]) begin
+        $display("ERROR offset %0d ns: word %h of conversion %0d (d %0d) taken at k %0d channel %0d",
+                 offset, smp_data, smp_data[15:2], d_of[smp_data[11:2]], smp_k, smp_channel);
         errors = errors + 1;
       end
     end
@@ -131,6 +182,14 @@ module adc_restart_tb;
 
   initial begin
     errors = 0;
+    cycle = 0;
+    conversion = 0;
+    d = 63;
+    restarts = 0;
+    sync_pending = 1'b0;
+    zero_in_window = 1'b0;
+    sync_cycle = 0;
+    $readmemh("tests/cases/drive/drive.hex", drive);
     conversions = 0;
     samples = 0;
     drops = 0;
@@ -146,9 +205,17 @@ module adc_restart_tb;
     for (round = 0; round < 6; round = round + 1) begin
       #(30000 + round * 4567);
       sync = 1'b1;
+      sync_cycle = cycle;
+      sync_pending = 1'b1;
+      zero_in_window = 1'b0;
       #25 sync = 1'b0;
     end
     #50000;
+
+    if (restarts != 6 || sync_pending) begin
+      $display("ERROR %0d restarts of d for 6 sync edges", restarts);
+      errors = errors + 1;
+    end
 
     if (samples < 4 * 100 || drops != 0) begin
       $display("ERROR %0d samples, %0d drops", samples, drops);

@@ -28,17 +28,47 @@ module clk_rst_tb;
   );
 
   integer errors;
-  integer edges;
+  integer round;
+  real    phase;
 
   initial begin
     clk_core = 1'b0;
     forever #4.1667 clk_core = ~clk_core;
   end
 
+  // sclk at 10 MHz while a frame runs
+  reg sclk_running;
+
+  initial begin
+    sclk_running = 1'b0;
+    forever begin
+      #50;
+      if (sclk_running) begin
+        spi_sclk = ~spi_sclk;
+      end else begin
+        spi_sclk = 1'b0;
+      end
+    end
+  end
+
+  // the frame logic must stay in reset while it is blocked
+  reg spi_blocked;
+
+  always @(posedge rst_spi_n) begin
+    if (spi_blocked) begin
+      $display("ERROR rst_spi_n released at %0t before spi_csn was high after rst_n", $time);
+      errors = errors + 1;
+    end
+    if (spi_csn && !test_mode) begin
+      $display("ERROR rst_spi_n released at %0t while spi_csn is high", $time);
+      errors = errors + 1;
+    end
+  end
+
   task check;
     input       value;
     input       wanted;
-    input [8*24-1:0] name;
+    input [8*56-1:0] name;
     begin
       if (value !== wanted) begin
         $display("ERROR %0s is %b at %0t", name, value, $time);
@@ -47,8 +77,30 @@ module clk_rst_tb;
     end
   endtask
 
+  // csn high for the minimum gap, then a new frame that the frame logic serves at once
+  task frame_after_gap;
+    input real gap;
+    begin
+      sclk_running = 1'b0;
+      #60;
+      spi_csn = 1'b1;
+      #1 check(rst_spi_n, 1'b0, "rst_spi_n with csn high");
+      spi_blocked = 1'b0;
+      #(gap - 1.0);
+      spi_csn = 1'b0;
+      #1 check(rst_spi_n, 1'b1, "rst_spi_n in the next frame");
+      sclk_running = 1'b1;
+      #500 check(rst_spi_n, 1'b1, "rst_spi_n through the next frame");
+      sclk_running = 1'b0;
+      #60;
+      spi_csn = 1'b1;
+      #200;
+    end
+  endtask
+
   initial begin
     errors = 0;
+    spi_blocked = 1'b0;
     test_mode = 1'b0;
     spi_sclk = 1'b0;
     spi_csn = 1'b1;
@@ -58,7 +110,7 @@ module clk_rst_tb;
     check(rst_core_n, 1'b0, "rst_core_n in reset");
     check(rst_dsp_n, 1'b0, "rst_dsp_n in reset");
     check(rst_spi_n, 1'b0, "rst_spi_n in reset");
-    #50;
+    #200;
 
     // release after two core edges, dsp one stage later
     @(negedge clk_core);
@@ -80,7 +132,7 @@ module clk_rst_tb;
     repeat (2) @(posedge clk_core);
     #1 check(rst_dsp_n, 1'b1, "rst_dsp_n after soft reset");
 
-    // spi frame reset follows csn without a clock
+    // frame reset follows csn without a clock edge
     check(rst_spi_n, 1'b0, "rst_spi_n with csn high");
     spi_csn = 1'b0;
     #1 check(rst_spi_n, 1'b1, "rst_spi_n with csn low");
@@ -88,26 +140,69 @@ module clk_rst_tb;
     #1 check(spi_clk, 1'b1, "spi_clk from sclk");
     spi_sclk = 1'b0;
     #1 check(spi_clk, 1'b0, "spi_clk from sclk");
-    rst_n = 1'b0;
-    #1 check(rst_spi_n, 1'b0, "rst_spi_n with rst_n low");
-    check(rst_core_n, 1'b0, "rst_core_n asserted without a clock");
-    rst_n = 1'b1;
+    spi_csn = 1'b1;
+    #1 check(rst_spi_n, 1'b0, "rst_spi_n with csn high");
+    #200;
 
-    // test mode: raw reset everywhere, core clock on the spi side, soft reset ignored
+    // a frame that starts 100 ns after rst_n rises is served in full
+    rst_n = 1'b0;
+    #200 rst_n = 1'b1;
+    #100 spi_csn = 1'b0;
+    #1 check(rst_spi_n, 1'b1, "rst_spi_n 100 ns after rst_n");
+    #300 spi_csn = 1'b1;
+    #200;
+
+    // rst_n pulsed inside a frame at several clock phases: the rest of the frame is ignored
+    for (round = 0; round < 6; round = round + 1) begin
+      phase = round * 1.37;
+      #(phase);
+      spi_csn = 1'b0;
+      sclk_running = 1'b1;
+      #(300 + 10 * round);
+      rst_n = 1'b0;
+      spi_blocked = 1'b1;
+      #1 check(rst_spi_n, 1'b0, "rst_spi_n with rst_n low");
+      check(rst_core_n, 1'b0, "rst_core_n asserted without a clock");
+      #199 rst_n = 1'b1;
+      #1 check(rst_spi_n, 1'b0, "rst_spi_n after rst_n inside a frame");
+      #(1500 + 7 * round);
+      frame_after_gap(100.0 + 0.9 * round);
+    end
+
+    // a frame that starts while rst_n is low is ignored to its end, even if csn was high in the reset
+    spi_csn = 1'b0;
+    rst_n = 1'b0;
+    spi_blocked = 1'b1;
+    #50 spi_csn = 1'b1;
+    #50 spi_csn = 1'b0;
+    sclk_running = 1'b1;
+    #100 rst_n = 1'b1;
+    #1 check(rst_spi_n, 1'b0, "rst_spi_n after a reset that started the frame");
+    #1000;
+    frame_after_gap(100.0);
+
+    // test mode: the frame reset follows rst_n, csn is not looked at
     test_mode = 1'b1;
+    spi_csn = 1'b0;
+    #1 check(rst_spi_n, 1'b1, "rst_spi_n in test mode");
+    rst_n = 1'b0;
+    #1 check(rst_spi_n, 1'b0, "rst_spi_n follows rst_n in test mode");
+    check(rst_dsp_n, 1'b0, "rst_dsp_n follows rst_n in test mode");
+    #200 rst_n = 1'b1;
+    #1 check(rst_spi_n, 1'b1, "rst_spi_n follows rst_n with csn low in test mode");
+    check(rst_core_n, 1'b1, "rst_core_n in test mode");
     spi_csn = 1'b1;
     soft_dsp_reset = 1'b1;
-    #1 check(rst_core_n, 1'b1, "rst_core_n in test mode");
-    check(rst_dsp_n, 1'b1, "rst_dsp_n in test mode");
-    check(rst_spi_n, 1'b1, "rst_spi_n in test mode");
-    edges = 0;
+    #1 check(rst_spi_n, 1'b1, "rst_spi_n with csn high in test mode");
+    check(rst_dsp_n, 1'b1, "rst_dsp_n with soft reset in test mode");
     repeat (4) begin
       @(posedge clk_core);
       #1 check(spi_clk, 1'b1, "spi_clk in test mode");
     end
     rst_n = 1'b0;
-    #1 check(rst_dsp_n, 1'b0, "rst_dsp_n follows rst_n in test mode");
-    check(rst_spi_n, 1'b0, "rst_spi_n follows rst_n in test mode");
+    #1 check(rst_spi_n, 1'b0, "rst_spi_n follows rst_n in test mode");
+    #200 rst_n = 1'b1;
+    #1 check(rst_spi_n, 1'b1, "rst_spi_n follows rst_n in test mode");
 
     if (errors == 0) begin
       $display("PASS clk_rst_tb");

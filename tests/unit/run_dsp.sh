@@ -49,12 +49,13 @@ run() {
     return
   fi
   for argument in ${arguments:-none}; do
-    "$build/$bench/$bench" "+$argument" > "$build/$bench/sim.log" 2>&1
-    if grep -q "^PASS $top" "$build/$bench/sim.log" && ! grep -q -e "^FAIL" -e "^ERROR" "$build/$bench/sim.log"; then
-      grep "^PASS" "$build/$bench/sim.log"
+    log="$build/$bench/sim_$argument.log"
+    "$build/$bench/$bench" "+$argument" > "$log" 2>&1
+    if grep -q "^PASS $top" "$log" && ! grep -q -e "^FAIL" -e "^ERROR" "$log"; then
+      grep "^PASS" "$log"
     else
-      tail -5 "$build/$bench/sim.log"
-      echo "FAIL $bench $argument"
+      grep -e "^ERROR" -e "^FAIL" "$log" | head -5
+      echo "FAIL $bench $argument, see $log"
       failed=1
     fi
   done
@@ -72,7 +73,8 @@ else
   echo "FAIL harm_demod_tb with accum_ram: rtl/accum_ram.v not found"
   failed=1
 fi
-run mod_sequencer_tb $rtl/mod_sequencer.v $rtl/sine_table.v $rtl/synchronizer.v
+ARGUMENTS="test=main test=lost test=sync test=bank" \
+  run mod_sequencer_tb $rtl/mod_sequencer.v $rtl/sine_table.v $rtl/synchronizer.v
 # capture 101 to 232 ns after adc_cnv is the specified window, 20 and 320 ns show the margin
 ARGUMENTS="offset=101 offset=150 offset=200 offset=232 offset=20 offset=320" \
   run adc_restart_tb $rtl/adc_capture.v $rtl/mod_sequencer.v $rtl/sine_table.v $rtl/synchronizer.v \

@@ -11,7 +11,7 @@ The specification is doc/plan.rst, the port and register description doc/interfa
 
 ## RTL freeze
 
-The RTL is frozen at commit daa6f51, the last change under rtl/. A later change to the RTL needs a reason from a report, a review or a failing test, stated in its commit.
+The RTL was frozen at commit daa6f51. A later change to the RTL needs a reason from a report, a review or a failing test, stated in its commit. Since then it has changed once, for the review cases R13 to R15 of doc/design_review.rst (lost ADC frames, sync restarting the modulation, rst_n inside an SPI frame), each shown first by a failing test.
 
 ## Targets and results
 
