@@ -46,6 +46,52 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
     -dont_use_dummy_load \
     -repair_clock_nets
   report_cts -out_file $build_dir/reports/4_cts_tree.rpt
+
+  # tree buffers over the fanout limit
+  # The tree builder gave the root buffer of spi_clk 16 loads. Such loads are split by x under copies of the
+  # driving buffer, at most 8 each.
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] != "CLOCK" || $driver == "NULL"
+        || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set name [$net getName]_split_$group
+      set branch [odb::dbNet_create $block $name]
+      $branch setSigType CLOCK
+      set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] ${name}_buffer]
+      set sum_x 0
+      set sum_y 0
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      foreach member $members {
+        set iterm [lindex $member 1]
+        lassign [[$iterm getInst] getLocation] x y
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+    }
+    puts "clock net [$net getName] split into $groups branches of at most $size loads"
+  }
+  global_connect
   detailed_placement
   stage_time clock_tree_synthesis $start
 

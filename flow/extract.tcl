@@ -10,9 +10,19 @@ load_stage $database
 skip_port_paths
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file rootname $database].spef
-read_spef -corner slow [file rootname $database].spef
-read_spef -corner fast [file rootname $database].spef
+set nominal [file rootname $database].spef
+write_spef $nominal
+
+# RC corners
+# The extraction rules are nominal. The slow corner is timed with 12% more capacitance and the fast one with 12%
+# less, as sign-off times them, through the SPEF's capacitance unit.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $nominal > [file rootname $database]_$corner.spef
+  if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" [file rootname $database]_$corner.spef}]} {
+    error "extract: no capacitance unit to scale in $nominal"
+  }
+  read_spef -corner $corner [file rootname $database]_$corner.spef
+}
 
 foreach corner {slow fast} {
   puts [format "timing %s func %s (extracted): setup %.3f ns, tns %.1f ns, hold %.3f ns, hold tns %.1f ns" \

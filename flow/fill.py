@@ -29,21 +29,27 @@ def layer(number, datatype):
 
 
 # metal fill patterns
-# layer: (GDS layer, spacing to drawn metal, target density, [(width, height, x pitch, y pitch), ...])
-# the second pattern fills what the first left between wires
+# layer: (GDS layer, spacing to drawn metal and between fill shapes, target density, patterns)
+# A pattern is a grid of squares (width, height, x pitch, y pitch) or CONFORMAL, which fills what the squares
+# left between wires with the free area itself, cut into pieces of at most 4.55 um by slots of the spacing.
+# MFil.c and MFil.b ask for 0.42 um, TM1Fil.c and TM1Fil.b for 3 um.
+CONFORMAL = "conformal"
 METALS = {
-    "Metal1": (8, 0.6, 0.45, [(2.0, 2.0, 2.6, 3.78), (1.2, 1.2, 1.9, 1.9)]),
-    "Metal2": (10, 0.6, 0.45, [(2.0, 2.0, 2.6, 2.6), (1.2, 1.2, 1.9, 1.9)]),
-    "Metal3": (30, 0.6, 0.45, [(2.0, 2.0, 2.6, 2.6), (1.2, 1.2, 1.9, 1.9)]),
-    "Metal4": (50, 0.6, 0.45, [(2.0, 2.0, 2.6, 2.6), (1.2, 1.2, 1.9, 1.9)]),
-    "Metal5": (67, 0.6, 0.45, [(2.0, 2.0, 2.6, 2.6), (1.2, 1.2, 1.9, 1.9)]),
+    "Metal1": (8, 0.45, 0.45, [(2.0, 2.0, 2.6, 3.78), CONFORMAL]),
+    "Metal2": (10, 0.45, 0.45, [(2.0, 2.0, 2.6, 2.6), CONFORMAL]),
+    "Metal3": (30, 0.45, 0.45, [(2.0, 2.0, 2.6, 2.6), CONFORMAL]),
+    "Metal4": (50, 0.45, 0.45, [(2.0, 2.0, 2.6, 2.6), CONFORMAL]),
+    "Metal5": (67, 0.45, 0.45, [(2.0, 2.0, 2.6, 2.6), CONFORMAL]),
     "TopMetal1": (126, 3.5, 0.40, [(6.0, 6.0, 9.5, 9.5)]),
     "TopMetal2": (134, 3.5, 0.40, [(6.0, 6.0, 9.5, 9.5)]),
 }
 FILL = 22
 ROW_HEIGHT = 3.78
+PIECE_PITCH = 5.0
+MIN_WIDTH = 1.0
+GRID = 0.005
 SRAM_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4")
-STANDARD = re.compile(r"sg13g2_(?!IOPad|Filler\d|Corner)")
+LIBRARY_CELL = re.compile(r"sg13g2_")
 SRAM = re.compile(r"RM_IHPSG13_")
 WIRING = re.compile(r"VIA_|.*_DEF_FILL$")
 TILE = um(100.0)
@@ -56,11 +62,12 @@ if seal.is_empty():
 zone = seal.merged().holes().sized(-um(5.0))
 
 # keep-outs of the cells and of the nofill markers
-# no Activ or GatPoly fill over any cell, no metal fill over pads or bond pads, and none below Metal5 over the SRAMs
+# No Activ or GatPoly fill goes over any cell, no metal fill over a bond pad, and none below Metal5 over an SRAM.
+# Metal fill may cross the I/O cells, which leave Metal2 all but empty.
 instance_boxes = db.Region()
 pad_openings = db.Region()
 blocked = {name: db.Region() for name in METALS}
-standard_cells = []
+row_phase = 0
 edge_seal = layer(39, 0)
 dfpad = layer(41, 0)
 for instance in top.each_inst():
@@ -72,8 +79,10 @@ for instance in top.each_inst():
     instance_boxes.insert(box)
     if not cell.bbox_per_layer(dfpad).empty():
         pad_openings.insert(instance.bbox_per_layer(dfpad))
-    if STANDARD.match(name):
-        standard_cells.append(instance)
+    if LIBRARY_CELL.match(name):
+        # squares on a grid of the row height sit between the Metal1 rails of every row
+        if cell.bbox_per_layer(layer(189, 4)).height() == um(ROW_HEIGHT):
+            row_phase = instance.bbox_per_layer(layer(189, 4)).bottom
     elif SRAM.match(name):
         for metal in SRAM_LAYERS:
             blocked[metal].insert(box)
@@ -84,11 +93,6 @@ instance_boxes.merge()
 no_metal_fill = db.Region(top.begin_shapes_rec(layer(160, 0)))
 for metal in METALS:
     blocked[metal] = (blocked[metal].merged().sized(um(1.0)) + no_metal_fill).merged()
-
-# squares on a grid of the row height sit between the Metal1 rails of every row
-row_phase = 0
-if standard_cells:
-    row_phase = standard_cells[0].bbox_per_layer(layer(189, 4)).bottom
 
 
 templates = {}
@@ -126,19 +130,46 @@ print(f"fill: Activ {activ.count()} squares, {activ.area() * dbu * dbu / 1e6:.3f
       f"GatPoly {gatpoly.count()} bars, {gatpoly.area() * dbu * dbu / 1e6:.3f} mm2", flush=True)
 
 
-def keep_evenly(boxes, fraction):
-    """every box for a fraction of 1, else an even share of them"""
+def keep_evenly(shapes, fraction):
+    """every shape for a fraction of 1, else an even share of them"""
     if fraction >= 1.0:
-        return boxes
+        return shapes
     kept = db.Region()
-    for index, polygon in enumerate(boxes.each()):
+    for index, polygon in enumerate(shapes.each()):
         if math.floor((index + 1) * fraction) > math.floor(index * fraction):
             kept.insert(polygon)
     return kept
 
 
+def conformal(free, tile, spacing):
+    """the free area cut into pieces by slots on a grid fixed to the die, pieces under the minimum width dropped"""
+    pitch = um(PIECE_PITCH)
+    slots = db.Region()
+    for x in range(tile.left // pitch * pitch, tile.right, pitch):
+        slots.insert(db.Box(x, tile.bottom, x + um(spacing), tile.top))
+    for y in range(tile.bottom // pitch * pitch, tile.top, pitch):
+        slots.insert(db.Box(tile.left, y, tile.right, y + um(spacing)))
+    half = um(MIN_WIDTH / 2)
+    pieces = (free - slots).sized(-half).sized(half)
+
+    # pieces beside the pad ring's 45 degree corner rails would be off the grid
+    pieces = pieces.rectilinear()
+
+    # the opening leaves diagonal necks and gaps at steps of the outline, so the fill rules are checked
+    # here as the deck checks them, and the pieces are cut there until they pass or dropped
+    for attempt in range(3):
+        markers = pieces.width_check(um(MIN_WIDTH), False, db.Metrics.Euclidian)
+        markers += pieces.space_check(um(spacing), False, db.Metrics.Euclidian)
+        if markers.is_empty():
+            return pieces
+        if attempt == 2:
+            return pieces.not_interacting(markers.polygons(1))
+        cuts = markers.polygons(1).extents().sized(um(spacing)).snapped(um(GRID), um(GRID))
+        pieces = (pieces - cuts).sized(-half).sized(half)
+
+
 def fill_tile(tile):
-    """metal fill of one tile, as flat lists of box corners for each layer"""
+    """metal fill of one tile, as point lists of its shapes (a count, then x and y of each point) for each layer"""
     result = {}
     tile_region = db.Region(tile)
     for name, (number, spacing, target, patterns) in METALS.items():
@@ -153,22 +184,29 @@ def fill_tile(tile):
         # fill keeps half its spacing inside the tile edge, so that neighbouring tiles need not know of each other
         inner = tile.enlarged(-um(spacing / 2), -um(spacing / 2))
         free = (zone & db.Region(inner)) - metal.sized(um(spacing)) - blocked[name]
-        kept_boxes = array.array("q")
-        for width, height, pitch_x, pitch_y in patterns:
-            phase_y = row_phase + um(0.89) if pitch_y == ROW_HEIGHT else 0
-            candidates = grid(tile, um(width), um(height), um(pitch_x), um(pitch_y), phase_y).inside(free)
+        points = array.array("q")
+        for pattern in patterns:
+            if pattern == CONFORMAL:
+                candidates = conformal(free, tile, spacing)
+            else:
+                width, height, pitch_x, pitch_y = pattern
+                phase_y = row_phase + um(0.89) if pitch_y == ROW_HEIGHT else 0
+                candidates = grid(tile, um(width), um(height), um(pitch_x), um(pitch_y), phase_y).inside(free)
             area = candidates.area()
             if area == 0:
                 continue
             kept = keep_evenly(candidates, need / area)
             need -= kept.area()
+            # a piece around a via pad has a hole, which goes into the hull with a cut line as in GDS
             for polygon in kept.each():
-                box = polygon.bbox()
-                kept_boxes.extend((box.left, box.bottom, box.right, box.top))
+                hull = [coordinate for point in polygon.resolved_holes().each_point_hull()
+                        for coordinate in (point.x, point.y)]
+                points.append(len(hull) // 2)
+                points.extend(hull)
             free -= kept.sized(um(spacing))
             if need <= 0:
                 break
-        result[name] = kept_boxes
+        result[name] = points
     return result
 
 
@@ -187,15 +225,19 @@ for name, (number, spacing, target, patterns) in METALS.items():
     count = 0
     area = 0
     for result in results:
-        corners = result.get(name)
-        if not corners:
+        points = result.get(name)
+        if not points:
             continue
-        for index in range(0, len(corners), 4):
-            box = db.Box(corners[index], corners[index + 1], corners[index + 2], corners[index + 3])
-            shapes.insert(box)
-            area += box.area()
+        index = 0
+        while index < len(points):
+            corners = points[index]
+            polygon = db.Polygon([db.Point(points[index + 1 + 2 * corner], points[index + 2 + 2 * corner])
+                                  for corner in range(corners)])
+            index += 1 + 2 * corners
+            shapes.insert(polygon)
+            area += polygon.area()
             count += 1
-    print(f"fill: {name} {count} squares, {area * dbu * dbu / 1e6:.3f} mm2", flush=True)
+    print(f"fill: {name} {count} shapes, {area * dbu * dbu / 1e6:.3f} mm2", flush=True)
 
 layout.write(TARGET)
 print(f"fill: written in {time.time() - start:.0f} s")

@@ -44,6 +44,27 @@ if {$route_from == "5_route"} {
 
   estimate_parasitics -global_routing
   foreach corner {slow fast} {
+    puts [format "timing 5_grt func %s before repair: setup %.3f ns, tns %.1f ns, hold %.3f ns" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+
+  # repair with global-route parasitics
+  # The demodulator's product sums run up to 400 um from their sample registers, and global-route parasitics read
+  # such paths up to 1.7 ns worse than the placement estimate after the tree. They are repaired here, each step
+  # legalized and its moved nets routed again, before the detailed route fixes the wires.
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.05 -repair_tns 50 -skip_gate_cloning
+  repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+  stage_time global_route_repair $start
+  foreach corner {slow fast} {
     puts [format "timing 5_grt func %s: setup %.3f ns, tns %.1f ns, hold %.3f ns" $corner \
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
   }
@@ -100,7 +121,7 @@ if {$route_from != "5_route"} {
 # the diodes need free sites, so fill comes out for the repair and goes back after the last route
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -verbose 1
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -20,9 +20,9 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-if {[file exists [file rootname $::env(TIMING_DB)].spef]} {
+if {[file exists [file rootname $::env(TIMING_DB)]_$corner.spef]} {
   set parasitics extracted
-  read_spef [file rootname $::env(TIMING_DB)].spef
+  read_spef [file rootname $::env(TIMING_DB)]_$corner.spef
 } elseif {[grt::have_routes]} {
   set parasitics global_routing
   estimate_parasitics -global_routing
