@@ -15,7 +15,6 @@ if {$route_from == "5_route"} {
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
   skip_port_paths
-  estimate_parasitics -global_routing
 } else {
   load_stage $build_dir/4_cts.odb
   set ::clock_tree_built 1
@@ -94,8 +93,19 @@ if {$route_from != "5_route"} {
   }
   # global-route parasitics read setup about 0.6 ns worse than the tree's estimate and than extraction after
   # detailed routing, so the gate allows for that and leaves the rest to the routed repair
+  # A database read back has no global route in memory to estimate from, so the figure of the global-route
+  # session is taken from its file.
   set route_wns_limit -1.2
-  set wns [worst_slack -max -corner slow]
+  if {$route_from == "5_grt"} {
+    set wns_file [open $build_dir/5_grt.wns]
+    set wns [string trim [read $wns_file]]
+    close $wns_file
+  } else {
+    set wns [worst_slack -max -corner slow]
+    set wns_file [open $build_dir/5_grt.wns w]
+    puts $wns_file $wns
+    close $wns_file
+  }
   puts [format "route gate: %d congestion markers, setup %.3f ns against %.3f ns" $overflow $wns $route_wns_limit]
   if {$overflow > 0 || $wns < $route_wns_limit} {
     utl::warn FLW 41 "detailed route not started"
