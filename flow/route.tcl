@@ -54,15 +54,21 @@ if {$route_from == "5_route"} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.05 -repair_tns 50 -skip_gate_cloning
   repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-  estimate_parasitics -global_routing
+  global_route -end_incremental -allow_congestion
   stage_time global_route_repair $start
+
+  # The incremental routes leave overflow around the new buffers (GRT-0115) and write no congestion report, so
+  # the design is routed globally once more from the start.
+  file delete $congestion_report
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+  stage_time global_route_final $start
   foreach corner {slow fast} {
     puts [format "timing 5_grt func %s: setup %.3f ns, tns %.1f ns, hold %.3f ns" $corner \
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
