@@ -12,9 +12,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks spi_sclk]
 set_output_delay -clock spi_sclk -max 10.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
-# the host is held to the 40 ns that miso gets, counted from the falling edge on which it drives mosi and csn
-set_input_delay -clock spi_sclk -clock_fall -max 40.0 [get_ports {spi_mosi spi_csn}]
-set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_mosi spi_csn}]
+# the host is held to the 40 ns that miso gets, counted from the falling edge on which it drives mosi
+set_input_delay -clock spi_sclk -clock_fall -max 40.0 [get_ports spi_mosi]
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports spi_mosi]
 
 # forwarded clocks
 create_generated_clock -name adc_cnv -source [get_ports clk_core] -divide_by 40 [get_ports adc_cnv]
@@ -40,13 +40,11 @@ set_output_delay -clock clk_core -max 0.0 [get_ports irq]
 set_output_delay -clock clk_core -min 0.0 [get_ports irq]
 
 # Reset and sync are asynchronous to every clock, so only their delay into the chip is bounded and removal and hold
-# are not checked.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n sync}]
-set_false_path -hold -from [get_ports {rst_n sync}]
-
-# spi_csn also enters clk_core, through the synchronizer that clears the SPI block flag after a reset. The host may
-# move it 40 ns after the falling SCLK edge, so its bound is that input delay and one core period.
-set_max_delay 48.333 -ignore_clock_latency -from [get_ports spi_csn] -to [get_clocks clk_core]
+# are not checked. spi_csn is treated alike, because besides resetting the SPI frame logic it reaches clk_core
+# through the synchronizer of the SPI block flag. The host moves it 40 ns after a falling SCLK edge, and with this
+# bound its release reaches the frame logic before the next rising edge at 10 MHz.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n sync spi_csn}]
+set_false_path -hold -from [get_ports {rst_n sync spi_csn}]
 
 # Crossings between the core and the adc and spi clocks go through Gray pointers, toggle synchronizers and held data,
 # so each path is bounded to one core period and has no hold check.

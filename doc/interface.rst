@@ -110,6 +110,10 @@ Every output drives up to 10 pF. The forwarded clocks and their data leave the c
      - every edge within 2 ns of the rising edge of res_clk, sampled by the host on the falling edge
    * - spi_miso
      - valid 40 ns after the falling edge of spi_sclk
+   * - spi_mosi
+     - valid from 40 ns after the falling edge of spi_sclk to the next falling edge
+   * - spi_csn
+     - changes while spi_sclk is low, at least 10 ns before its next rising edge
    * - rst_n, sync
      - asynchronous; rst_n low for at least 200 ns, sync high for at least 20 ns
 

@@ -566,7 +566,7 @@ spi_csn                    pad, clk_core           two-stage synchronizer, level
 SPI block flag             clk_core, spi_sclk      asynchronous reset, released only while spi_csn is high
 =========================  ======================  ==================================================
 
-All crossing paths and the paths from rst_n and sync are bounded to a delay of one core period (8.333 ns) without
+All crossing paths and the paths from rst_n, sync and spi_csn are bounded to a delay of one core period (8.333 ns) without
 clock latency and have no hold check. The bound keeps the skew between Gray pointer bits below a period of the
 faster clock, and lets held data settle before the synchronized flag that uses it, which comes two core cycles
 later at the earliest. test_mode is static and scan_en is timed only in shift.

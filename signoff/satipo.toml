@@ -46,10 +46,11 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 name = ["*"]
 driver = "sg13g2_buf_4"
 
-# The specification gives the host's side of SPI no figure. MOSI and CSN are held to the
-# 40 ns that MISO gets, counted from the falling SCLK edge on which the host drives them.
+# The specification gives the host's side of SPI no figure. MOSI is held to the 40 ns that
+# MISO gets, counted from the falling SCLK edge on which the host drives it. CSN is an
+# asynchronous input, bounded like the reset.
 [[timing.port]]
-name = ["spi_mosi", "spi_csn"]
+name = ["spi_mosi"]
 modes = ["func", "bist"]
 input_ns = [0.0, 40.0]
 
@@ -121,6 +122,12 @@ scheme = "synchroniser"
 from = ["spi_csn"]
 to = ["u_core.u_clk_rst.*"]
 reason = "SPI chip select into clk_core, where its level clears the SPI block flag after a reset"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_csn"]
+to = ["u_core.u_spi_slave.*"]
+reason = "SPI chip select, the asynchronous reset of the frame logic; it changes only while SCLK is low, at least 10 ns before the next rising edge"
 
 [[crossing]]
 scheme = "other"
