@@ -47,27 +47,65 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
     -repair_clock_nets
   report_cts -out_file $build_dir/reports/4_cts_tree.rpt
 
+  # macro BIST clocks on the nets of their functional clocks
+  # The tree builder clusters each BIST clock pin as a sink of its own and can put it on another leaf than the
+  # functional clock pin beside it (R8). Each is moved to its functional pin's net.
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach port {A B} {
+      set clock [$inst findITerm ${port}_CLK]
+      set bist [$inst findITerm ${port}_BIST_CLK]
+      if {$clock == "NULL" || $bist == "NULL" || [$clock getNet] == "NULL" || [$bist getNet] == [$clock getNet]} {
+        continue
+      }
+      $bist disconnect
+      $bist connect [$clock getNet]
+    }
+  }
+
   # tree buffers over the fanout limit
   # The tree builder gave the root buffer of spi_clk 16 loads. Such loads are split by x under copies of the
-  # driving buffer, at most 8 each.
+  # driving buffer, at most 8 each. The pins of one cell stay together, because a macro's BIST clock must stay
+  # on the net of its functional clock (R8).
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {[$net getSigType] != "CLOCK" || $driver == "NULL"
         || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set loads {}
+    set cells {}
+    set load_count 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+        dict lappend cells [[$iterm getInst] getName] $iterm
+        incr load_count
       }
     }
-    if {[llength $loads] <= 8} {
+    if {$load_count <= 8} {
       continue
     }
-    set loads [lsort -integer -index 0 $loads]
-    set groups [expr {([llength $loads] + 7) / 8}]
-    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set order {}
+    dict for {cell iterms} $cells {
+      lappend order [list [lindex [[[lindex $iterms 0] getInst] getLocation] 0] $iterms]
+    }
+    set order [lsort -integer -index 0 $order]
+    set groups [expr {($load_count + 7) / 8}]
+    set size [expr {($load_count + $groups - 1) / $groups}]
+    set members_of {}
+    set group 0
+    set members {}
+    foreach entry $order {
+      set iterms [lindex $entry 1]
+      if {[llength $members] + [llength $iterms] > $size && [llength $members] > 0} {
+        lappend members_of $members
+        set members {}
+      }
+      lappend members {*}$iterms
+    }
+    lappend members_of $members
+    set groups [llength $members_of]
     for {set group 0} {$group < $groups} {incr group} {
       set name [$net getName]_split_$group
       set branch [odb::dbNet_create $block $name]
@@ -75,9 +113,8 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
       set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] ${name}_buffer]
       set sum_x 0
       set sum_y 0
-      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-      foreach member $members {
-        set iterm [lindex $member 1]
+      set members [lindex $members_of $group]
+      foreach iterm $members {
         lassign [[$iterm getInst] getLocation] x y
         $iterm disconnect
         $iterm connect $branch
