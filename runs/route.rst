@@ -236,3 +236,88 @@ Run times
      - about 5:00
    * - the kit's density deck alone (4 threads)
      - 21:38
+
+Second pass, RTL of commit da5b858
+----------------------------------
+
+The RTL changes for the review cases R13 to R15 were taken through the whole flow again in build/flow on 8 to 10
+threads, with the scripts of commits 10154b2 to fa43fac. Synthesis, floorplan, placement and the tree ran from
+make. Two stops were fixed on the way. Both are now in route.tcl.
+
+* The incremental global routes after the new repair at global route ended with overflow (GRT-0115) and wrote
+  no congestion report, so the gate passed and detailed routing stopped on congested guides (DRT-0352). The
+  stage now ends with a full global route. In this run, the repaired 5_grt.odb was routed globally again in a
+  session of that stage's tail (0 overflow, 5:22), which did not repeat the 24-minute repair.
+* Detailed routing from 5_grt.odb stopped at EST-0005, because a database read back has no global route to
+  estimate from. The gate now reads the setup figure that the global-route session writes.
+
+The spi_csn bound changed after placement, from 48.333 to 8.333 ns with the input delay removed (commit of the
+SDC). The layout was built with the earlier bound. The stage fingerprints were renewed by hand, so that make
+did not rebuild from synthesis. Sign-off times the layout with the committed SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, slow (ns)
+     - TNS, slow (ns)
+     - Hold, fast (ns)
+   * - clock tree (placement parasitics)
+     - -0.597
+     - -2.3
+     - +0.010
+   * - global route, before its repair
+     - -2.285
+     - -304.7
+     - -0.204
+   * - global route, after repair and a full route
+     - -0.555
+     - -12.9
+     - -0.039
+   * - detailed route (extracted, slow RC)
+     - -1.901
+     - -21.5
+     - -0.038
+   * - routed repair (extracted, slow RC)
+     - -0.690
+     - -9.0
+     - -0.092
+
+At global route, the demodulator's product sums read 1.7 ns worse than after the tree. Their sample and product
+registers lie up to 400 um apart. The repair at global route inserted 663 buffers, resized 284 cells and added
+46 hold buffers. After detailed routing, the worst paths were the accumulate select of demodulator lane 0
+(meta_3[8] to sum_q). There, a single-strength o21ai_1 took 3.67 ns on a routed net whose extracted load was
+mostly coupling. The routed repair buffered the 84 drivers over their slew or capacitance limit under the slow
+SPEF and then repaired setup and hold.
+
+Before this pass, the new steps of the routed repair were tried on the routed database of commit 150bd1d, with the
+slow and fast SPEFs, the buffering of overloaded drivers and setup repair against the slow SPEF. Extracted setup
+at the slow corner came out at -0.182 ns, where sign-off had read -0.525 ns on the earlier repair. The report's
+slew misses away from the pads fell from 74 to 27. A hold miss of -0.09 ns remained on two macro inputs, so the
+hold margin of the repair was raised from 0.02 to 0.06 ns.
+
+After the repair, the worst setup paths run from the solver's program counter (pc[1]) to the operand registers
+of fit lane 0's multiplier (-0.690 ns). The remaining hold miss, -0.09 ns at the fast corner, is on a Bessel
+macro's data input, whose clock is planned early. The run's report listed 32 slew misses away from the pads, 30
+capacitance misses and 9 fanout misses (runs/signoff.rst has sign-off's own counts). A second round of the repair
+was not run within the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (10 threads unless noted)
+     - Time (min:s)
+   * - synthesis (ORFS)
+     - about 2:00
+   * - clock tree with its repair (8 threads)
+     - 6:38
+   * - global route, its repair, the full route again and antennas
+     - 6:25, 24:07, 5:22 and 6:11
+   * - detailed route, then antenna rounds
+     - 17:01, in all 38:19
+   * - extraction
+     - about 5:00
+   * - routed repair: buffering, setup and hold repair, routing and antennas
+     - 31:28
+   * - stream, seal ring and fill
+     - about 3:00

@@ -14,3 +14,8 @@ clock tree with gates moved,3,clock tree,-0.290,-1.2,+2.325,-0.290,-1.2,+0.031,-
 global route,3,global route,-1.006,-293.8,-,-,-,-0.291,0,-,-
 detailed route and antennas (extracted),3,detailed route,-1.738,-26.7,-,-,-,-0.173,0,0,-
 routed repair (extracted),3,eco,-0.044,-0.0,-,-,-,+0.016,0,0,-
+second pass: clock tree,3,clock tree,-0.597,-2.3,-,-,-,+0.010,-,-,-
+second pass: global route before repair,3,global route,-2.285,-304.7,-,-,-,-0.204,0,-,-
+second pass: global route after repair,3,global route,-0.555,-12.9,-,-,-,-0.039,0,-,-
+second pass: detailed route (extracted slow RC),3,detailed route,-1.901,-21.5,-,-,-,-0.038,0,0,-
+second pass: routed repair (extracted slow RC),3,eco,-0.690,-9.0,-,-,-,-0.092,0,0,-

@@ -1,6 +1,75 @@
 Sign-off
 ========
 
+Second full run
+---------------
+
+The whole sign-off (`signoff run signoff/satipo.toml`, 14 jobs) was run again on the layout of the second pass in
+route.rst. That layout holds the RTL of commit da5b858 (review cases R13 to R15). The constraints and sign-off
+configuration were those of commit b3890ee, with spi_csn bounded as an asynchronous input. It started at
+10:44. Every check but drc had ended after 37 minutes (LVS last), and drc after 90 minutes. The verdict was
+SIGNOFF FAIL: antenna, drc, slack and clocks failed, and routing, electrical and record were open. drc failed only
+because its pending row had nothing left under it, and the row is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What failed
+   * - lock, design, bench, coverage, mutants, gatesim
+     - pass
+     - mutants 26 of 30 and 16 of 20; gatesim 16 of 16
+   * - size, structure, crossings, equiv, rtl
+     - pass
+     -
+   * - placement, macros, grid, parasitics, corners, power, ir
+     - pass
+     -
+   * - sdc, constrained, exceptions
+     - pass
+     - 34 of 34, 26 of 26, 3 of 3
+   * - lvs
+     - pass
+     - 26 of 26, with the conformal metal fill of flow/fill.py
+   * - slack
+     - fail
+     - setup -0.690 ns in func and bist at slow (35 endpoints, TNS -8.93 ns, solver pc[1] to fit lane 0's multiplier
+       operands); hold at one endpoint in every mode (a Bessel macro's A_DIN[57], -0.125 ns at slow, -0.092 ns at
+       fast); irq's output budget, -0.086 ns (func, bist); spi_miso in shift, -0.225 ns. Recovery met
+   * - clocks
+     - fail
+     - port skew 0.535 ns against 0.5 ns at the result port registers; clock slew 486 ps at typical at 4 pins
+   * - antenna
+     - fail
+     - one net at a ratio of 218.5 against 200
+   * - routing
+     - open
+     - top_layer, the bond pads on TopMetal2 (pending)
+   * - electrical
+     - open
+     - 33 slew misses at slow (pad_test_mode/p2c 2.08 ns, a repair buffer's input 2.80 ns), 4 capacitance
+       misses (359 fF worst), A_ADDR[5] of two Bessel macros at typical and fast; no fanout miss
+   * - drc
+     - clean (failed only on the stale pending row)
+     - density passed, Metal2 at 41.3% against 35%, with no density marker. The back-end deck gave only the 976
+       Pad.fR markers of the bond pads against the I/O cells, which sign-off notes and does not count. The
+       front-end, wells and extra decks had no counted marker.
+
+Compared with the first run, the demodulator's setup misses and the recovery of the Bessel read registers are
+gone, and setup now binds in the fit engine. The density misses are gone with the fill of flow/fill.py, and DRC is clean. Slew misses fell
+from 170 to 33 and capacitance misses from 69 to 4. Static IR drop is 0.84% on VDD and 0.78% on VSS. The new misses are one hold endpoint and one antenna net, both left by the routed
+repair. It was not repeated in the session.
+
+`make check-final` on this layout failed two of its checks. bist_clocks failed because the tree had put three
+accumulator BIST clock pins on other leaves (fixed in cts.tcl since, not yet in a layout). port_windows failed
+because dac_data at 2 pF leads dac_clk at 10 pF by up to 2.064 ns at the slow corner. hold_buffers passed (696
+buffers, 1.00% of the standard-cell area), and so did the fast corner's port windows, the four-state simulation
+and every self-test.
+
+First full run
+--------------
+
 The whole sign-off (`signoff run signoff/satipo.toml`, 8 jobs) was run on the repaired routed database of the run
 in route.rst, streamed with the kit's cells, sealed and filled by flow/finish.mk. The flow's scripts were those of
 commit 150bd1d, and the constraints, bench and sign-off configuration too. Every check but drc had finished after 54 minutes, the
