@@ -321,3 +321,74 @@ was not run within the session.
      - 31:28
    * - stream, seal ring and fill
      - about 3:00
+
+Third pass, make signoff from a clean checkout
+----------------------------------------------
+
+`make signoff NUM_CORES=12 FINISH_THREADS=8 SIGNOFF_CORES=14` was run in a fresh clone of commit 413a9a8 with an
+empty build folder. Every stage ran from make, with nothing resumed or edited by hand, and the layout was written
+at 88 minutes. The RTL is that of the second pass. The flow differs from the second pass in cts.tcl (BIST clock
+pins moved onto their functional clock nets after the tree, tree nets over 8 loads split) and in the constraints'
+spi_csn bound. The wall-clock times below are taken from the files' dates in the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (12 threads, finish 8)
+     - Ended after (min)
+   * - synthesis and floorplan
+     - 2
+   * - placement
+     - 8
+   * - clock tree and shift-mode hold
+     - 15
+   * - global route, its repair, the full route again and antennas
+     - 37
+   * - detailed route and antenna rounds
+     - 63
+   * - extraction, routed repair with its routing and antenna rounds
+     - 85
+   * - stream, seal ring, fill and the layout picture
+     - 88
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, slow (ns)
+     - TNS, slow (ns)
+     - Hold, fast (ns)
+   * - clock tree (placement parasitics)
+     - -0.597
+     - -2.3
+     - +0.008
+   * - global route, before its repair
+     - -2.224
+     - -301.1
+     - -0.219
+   * - global route, after repair and a full route
+     - -0.698
+     - -12.3
+     - -0.042
+   * - routed repair, sign-off's figure (runs/signoff.rst, third run)
+     - -0.594
+     - -8.70
+     - met
+
+The repair at global route inserted 674 buffers, resized 260 cells and added 53 hold buffers. Antenna repair put
+53 and then 2 diodes in before detailed routing, and the router's check found none after the routed repair. The
+routed repair buffered 78 overloaded drivers, resized 24 cells for setup and inserted 146 hold buffers.
+
+Before the routed repair, the recovery of the core reset into the Bessel collar registers met with +0.21 ns
+(extracted, slow), and after it sign-off reads -0.023 ns at one of them. After the synchronizer, the reset runs
+through a chain of five single-strength buffers (place20813 to place20821), 1.0 to 1.4 ns each, so small changes
+of load on it move that slack. The worst setup path after the repair has the same form: the solver's program
+counter decodes into a select that is carried to fit lane 0's operand multiplexers by a chain of buf_1 and buf_2
+cells (place19082 to place19086 in the second pass) with a buf_1 on 150 fF. These chains come from the electrical
+repair at placement, and the later repairs did not rebuild them: the routed repair only resized cells for setup.
+
+A second round of the routed repair was tried on the second pass's repaired database in a scratch folder (3
+threads, eco.tcl unchanged, the slow and fast SPEFs of 6_eco as its input). It is not part of the flow. Extracted
+setup went from -0.690 to -0.569 ns and hold was met at both corners (+0.061 ns at fast), but the worst path became
+a recovery path through the reset net's buffer chains (-0.569 ns), so the round alone does not close timing. The
+next step is a balanced buffer tree for the reset and the program-counter selects at placement.
