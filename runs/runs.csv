@@ -19,3 +19,7 @@ second pass: global route before repair,3,global route,-2.285,-304.7,-,-,-,-0.20
 second pass: global route after repair,3,global route,-0.555,-12.9,-,-,-,-0.039,0,-,-
 second pass: detailed route (extracted slow RC),3,detailed route,-1.901,-21.5,-,-,-,-0.038,0,0,-
 second pass: routed repair (extracted slow RC),3,eco,-0.690,-9.0,-,-,-,-0.092,0,0,-
+third pass (make signoff): clock tree,3,clock tree,-0.597,-2.3,-,-,-,+0.008,-,-,-
+third pass (make signoff): global route before repair,3,global route,-2.224,-301.1,-,-,-,-0.219,0,-,-
+third pass (make signoff): global route after repair,3,global route,-0.698,-12.3,-,-,-,-0.042,0,-,-
+third run (sign-off of the make signoff layout),3,sign-off,-0.594,-8.7,-0.020,-0.594,-8.7,+0.046,-,0,2268053

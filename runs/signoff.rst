@@ -1,6 +1,81 @@
 Sign-off
 ========
 
+Third full run, from make signoff
+---------------------------------
+
+`make signoff NUM_CORES=12 FINISH_THREADS=8 SIGNOFF_CORES=14` ran in a fresh clone of commit 413a9a8 with an empty
+build folder (the third pass in route.rst). It built the layout in 88 minutes, then ran `signoff run` (14 jobs,
+about two hours, drc last at 115 minutes) and `make check-final`, 3 h 36 min in all. The verdict was SIGNOFF FAIL, on
+the pending list alone: the rows for hold and antenna had nothing under them any more, and one recovery endpoint
+(-0.023 ns) had no row. Commit fe8169d mended the list and nothing else. `signoff run signoff/satipo.toml -j 8`
+in a second clone of fe8169d, reading the same layout, gave SIGNOFF OPEN: 24 checks passed, and routing, slack,
+clocks, electrical and record are open, each on a pending row. The figures below are from that run. `make signoff`
+was then started again in the first clone, brought to the list's commit: make found every stage up to date and
+reran only the sign-off and make check-final.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures and misses
+   * - lock, design, bench, coverage, mutants, gatesim
+     - pass
+     - coverage 98.8% of lines, 97.1% of branches; mutants 26 of 30 and 17 of 20 in control logic; gatesim 16 of 16
+   * - size, structure, crossings, equiv, rtl, placement, macros, grid, parasitics, corners
+     - pass
+     - 57,072 logic cells, 70,772 placed cells, 8,016 registers; utilization 50.7%
+   * - sdc, constrained, exceptions, goals
+     - pass
+     - 34 of 34, 26 of 26, 3 of 3, 3 of 3
+   * - antenna
+     - pass
+     - no net over the limit
+   * - power, ir
+     - pass
+     - 68.4 mW at the bench workload; static drop 0.84% on VDD (10.1 mV) and 0.78% on VSS (9.4 mV)
+   * - lvs
+     - pass
+     - 26 of 26
+   * - drc
+     - pass
+     - 0 markers counted with density; the 976 Pad.fR markers where a bond pad meets its I/O cell are noted, not counted
+   * - slack
+     - open
+     - setup -0.594 ns in func and bist at slow (39 of 17,552 endpoints, TNS -8.70 ns, solver pc[0] to fit lane 0's
+       multiplier operands); recovery -0.023 ns at one endpoint (core reset to a Bessel collar register); irq's output
+       budget -0.099 ns (func, bist); spi_miso in shift -0.020 ns. Hold is met in every mode and corner: +0.046 ns at
+       fast, +0.084 ns at typical, +0.109 ns at slow
+   * - clocks
+     - open
+     - port skew 0.516 ns against 0.5 ns at the result port registers (func, bist, slow); clock slew 179 ps at
+       typical against 150 ps at 2 pins (u_bessel_ram_1.read_pend/CLK)
+   * - electrical
+     - open
+     - 18 slew misses at slow (pad_test_mode/p2c 2.03 ns against 1.2; a repair buffer's input at 2.72 ns), 4 to 6
+       capacitance misses at slow (376 fF worst), A_ADDR[5] of two Bessel macros at typical and fast; no fanout miss
+   * - routing
+     - open
+     - top_layer, the bond pads on TopMetal2 (pending)
+   * - record
+     - open
+     - runs/signoff.csv is not written yet: that takes a whole run with --record, which this session did not make
+
+Setup at the slow corner per mode: func and bist -0.594 ns, shift -0.020 ns (the spi_miso budget); at typical
++1.259 ns (func, bist) and +3.768 ns (shift); at fast +1.436 ns and +5.759 ns.
+
+Compared with the second run, setup improved from -0.690 to -0.594 ns, the hold endpoint and the antenna net are
+gone, and the port skew and clock slew misses shrank (0.535 to 0.516 ns, 486 to 179 ps). The split of tree nets
+and the BIST clock pins' move in cts.tcl are in this layout. A recovery miss of 0.023 ns is new. Its path and the
+setup path run through chains of single-strength buffers from placement's electrical repair (route.rst).
+
+`make check-final` on this layout: bist_clocks now passes (every BIST clock pin on its functional clock net), hold
+buffers are 0.90% of the standard-cell area (620 buffers), scan chains are 4 of 2,004 flops with 5 lockup latches,
+and the four-state simulation and every self-test pass. port_windows fails at the slow corner: dac_data[8] leads
+dac_clk by 2.032 ns with 10 pF on the clock and 2 pF on the data; the fast corner is within 1.141 ns. So
+`make signoff` exits non-zero while that row stands.
+
 Second full run
 ---------------
 

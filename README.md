@@ -15,44 +15,46 @@ The RTL was frozen at commit daa6f51. A later change to the RTL needs a reason f
 
 ## Targets and results
 
-The design is routed, filled and streamed to GDS, and the whole sign-off has been run on it twice. The second run was made on the RTL with the review fixes R13 to R15. It is not signed off: what is still missed is listed in signoff/pending with its figure. Figures below name the run that gave them (runs/).
+The design is routed, filled and streamed to GDS, and the whole sign-off has been run on it three times. The third run came from `make signoff` in a clean checkout, and with the pending list of commit fe8169d its verdict is SIGNOFF OPEN. It is not signed off: what is still missed is listed in signoff/pending with its figure. Figures below name the run that gave them (runs/).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | fit cycles (longest fit) | 640 | 425 | bench workload |
 | missed fits | 0 | 0 | bench workload |
 | BIST cycles | 12,000 | 10,244 | bench bist |
-| logic cells (FIT_MULTS = 3) | about 32,000 planned, 64,000 ceiling | 57,072 | runs/signoff.rst, second run |
-| die, core | about 2.6 mm planned | 2,837 um square, L-shaped core of 3.98 mm2 in 2,116.8 um | runs/signoff.rst |
+| logic cells (FIT_MULTS = 3) | about 32,000 planned, 64,000 ceiling | 57,072 (70,772 placed cells, 8,016 registers) | runs/signoff.rst, third run |
+| die, core | about 2.6 mm planned | 2,835 um square, L-shaped core of 3.98 mm2 in a 2,114.9 by 2,116.8 um box; utilization 50.7% at sign-off | runs/signoff.rst, third run |
 | utilization over the L at placement start | 53% | 53.01% | runs/placement.rst |
-| global route overflow | 0 | 0 | runs/route.rst, second pass |
-| setup, func and bist, slow corner | 0 or better | -0.690 ns, TNS -8.93 ns, 35 endpoints (fit engine solver to lane 0's multiplier); recovery met | runs/signoff.rst, second run |
-| output budgets | 0 or better | irq -0.086 ns (func, bist); spi_miso -0.225 ns in shift | runs/signoff.rst, second run |
-| hold, every mode and corner | 0 or better | one endpoint: -0.125 ns at slow, -0.092 ns at fast (a Bessel macro's data input) | runs/signoff.rst, second run |
-| clock skew, clk_core registers, slow corner | reported | 0.880 ns (placement parasitics) | runs/route.rst, second pass |
-| port-register skew, clock slew | 2% of the period or 500 ps; 150 ps | 0.535 ns at the result port; 486 ps at 4 pins | runs/signoff.rst, second run |
+| global route overflow | 0 | 0 | runs/route.rst, third pass |
+| setup, func and bist, slow corner | 0 or better | -0.594 ns, TNS -8.70 ns, 39 endpoints (fit engine solver to lane 0's multiplier); recovery -0.023 ns at one endpoint; typical +1.259 ns, fast +1.436 ns; shift -0.020 ns at slow (spi_miso budget) | runs/signoff.rst, third run |
+| output budgets | 0 or better | irq -0.099 ns (func, bist); spi_miso -0.020 ns in shift | runs/signoff.rst, third run |
+| hold, every mode and corner | 0 or better | met: +0.046 ns at fast, +0.084 ns at typical, +0.109 ns at slow | runs/signoff.rst, third run |
+| clock skew, clk_core registers, slow corner | reported | 1.025 ns (sign-off's figure) | runs/signoff.rst, third run |
+| port-register skew, clock slew | 2% of the period or 500 ps; 150 ps | 0.516 ns at the result port; 179 ps at 2 pins | runs/signoff.rst, third run |
 | Bessel macros' clock lead | about 0.5 ns | 0.30 to 0.64 ns | runs/route.rst |
-| scan chains | 4, lengths within 5% | 4 x 2,004 flops, 5 lockup latches | make check-final, second pass |
-| hold buffers | under 8% of cell area | 1.00% (696 buffers) on the final database | make check-final, second pass |
-| dac and result windows at 2 and 10 pF (R9) | within 2 ns | dac_data up to 2.064 ns ahead of dac_clk at the slow corner with 10 pF on the clock and 2 pF on the data; met otherwise | make check-final, second pass |
-| slew, capacitance, fanout | Liberty's and the SDC's | 33 slew misses at the slow corner (a pad input at 2.08 ns, repair buffers), 4 capacitance misses, two Bessel A_ADDR pins at typical and fast; no fanout miss | runs/signoff.rst, second run |
-| DRC (kit deck, density) | clean | clean, every deck with the extra rules (density: Metal2 41.3%); the 976 Pad.fR markers of the kit's bond pads are noted, not counted | runs/signoff.rst, second run |
-| LVS | clean | clean (26 of 26) | runs/signoff.rst, second run |
-| antennas | none | one net at a ratio of 218.5 against 200 | runs/signoff.rst, second run |
-| static IR drop | 3% | 0.84% VDD (10.1 mV), 0.78% VSS (9.4 mV) | runs/signoff.rst, second run |
-| coverage of lines and branches | 90% | passed | CI |
+| scan chains | 4, lengths within 5% | 4 x 2,004 flops, 5 lockup latches | make check-final, third run |
+| hold buffers | under 8% of cell area | 0.90% (620 buffers) on the final database | make check-final, third run |
+| dac and result windows at 2 and 10 pF (R9) | within 2 ns | dac_data up to 2.032 ns ahead of dac_clk at the slow corner with 10 pF on the clock and 2 pF on the data; met otherwise | make check-final, third run |
+| slew, capacitance, fanout | Liberty's and the SDC's | 18 slew misses at the slow corner (a pad input at 2.03 ns, repair buffers), 4 to 6 capacitance misses, two Bessel A_ADDR pins at typical and fast; no fanout miss | runs/signoff.rst, third run |
+| DRC (kit deck, density) | clean | clean, every deck with the extra rules and density; the 976 Pad.fR markers of the kit's bond pads are noted, not counted | runs/signoff.rst, third run |
+| LVS | clean | clean (26 of 26) | runs/signoff.rst, third run |
+| antennas | none | none | runs/signoff.rst, third run |
+| static IR drop | 3% | 0.84% VDD (10.1 mV), 0.78% VSS (9.4 mV) | runs/signoff.rst, third run |
+| coverage of lines and branches | 90% | 98.8% of lines, 97.1% of branches | runs/signoff.rst, third run; also in CI |
 
 ## Status
 
 Closed:
 
 - The specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst), the reference model (model/) and the RTL of every unit at full size, with FIT_MULTS = 3 set from the first synthesis (runs/synthesis.rst).
-- The top-level testbench (tb/) with eight runs, including directed checks of the review cases R13 to R16, the mutant check (26 of 30, 16 of 20 in control logic) and the coverage check (90% of lines and branches), all in CI. Unit benches for the fit engine, the datapath units and the host side.
+- The top-level testbench (tb/) with eight runs, including directed checks of the review cases R13 to R16, the mutant check (26 of 30, 17 of 20 in control logic in the third run) and the coverage check (90% of lines and branches), all in CI. Unit benches for the fit engine, the datapath units and the host side.
 - Constraints for func, shift and bist (constraints/), with port budgets against the clock pins as sign-off holds them.
 - Floorplan, scan chains, clock tree, routing with antenna repair, the repair of the routed database, seal ring, fill and GDS, all from make (runs/placement.rst, runs/scan.rst, runs/route.rst, runs/signoff.rst).
 - The project's own checks, each seen to fail on a bad input (runs/checks.rst): floorplan, pads and chains (scripts/check_floorplan.tcl), scan shift (scripts/scan_shift.sh), four-state simulation after reset (tests/fourstate), hold buffers (scripts/check_hold_buffers.tcl), and the 2 ns port windows at 2 pF and 10 pF (scripts/check_port_windows.tcl).
 
-Open: see signoff/pending and runs/signoff.rst.
+- `make signoff` from a clean checkout: the layout in 88 minutes on 12 threads and 3 h 36 min with the whole sign-off and make check-final (runs/route.rst and runs/signoff.rst, third pass and run).
+
+Open: see signoff/pending and runs/signoff.rst. The largest misses are setup in the fit engine (-0.594 ns) and a recovery endpoint of the core reset, both behind chains of single-strength buffers from placement's repair, and the dac window at mismatched loads (R9).
 
 ## Tools
 
