@@ -15,7 +15,7 @@ The RTL was frozen at commit daa6f51. A later change to the RTL needs a reason f
 
 ## Targets and results
 
-The design is routed, filled and streamed to GDS, and the whole sign-off has been run on it three times. The third run came from `make signoff` in a clean checkout, and with the pending list of commit fe8169d its verdict is SIGNOFF OPEN. It is not signed off: what is still missed is listed in signoff/pending with its figure. Figures below name the run that gave them (runs/).
+The design is routed, filled and streamed to GDS, and the whole sign-off has been run on it three times. The third run's layout came from `make signoff` in a clean checkout, and `signoff run` on it with the pending list of commit fe8169d gives SIGNOFF OPEN. It is not signed off: what is still missed is listed in signoff/pending with its figure. Figures below name the run that gave them (runs/).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,7 +52,7 @@ Closed:
 - Floorplan, scan chains, clock tree, routing with antenna repair, the repair of the routed database, seal ring, fill and GDS, all from make (runs/placement.rst, runs/scan.rst, runs/route.rst, runs/signoff.rst).
 - The project's own checks, each seen to fail on a bad input (runs/checks.rst): floorplan, pads and chains (scripts/check_floorplan.tcl), scan shift (scripts/scan_shift.sh), four-state simulation after reset (tests/fourstate), hold buffers (scripts/check_hold_buffers.tcl), and the 2 ns port windows at 2 pF and 10 pF (scripts/check_port_windows.tcl).
 
-- `make signoff` from a clean checkout: the layout in 88 minutes on 12 threads and 3 h 36 min with the whole sign-off and make check-final (runs/route.rst and runs/signoff.rst, third pass and run).
+- `make signoff` from a clean checkout builds the layout in 88 minutes on 12 threads, and the whole sign-off and make check-final after it end at 3 h 36 min (runs/route.rst and runs/signoff.rst, third pass and run). That run's verdict was SIGNOFF FAIL on its pending list alone; with the list mended, `signoff run` on the same layout gives SIGNOFF OPEN. A whole `make signoff` with the mended list has not yet run to its end.
 
 Open: see signoff/pending and runs/signoff.rst. The largest misses are setup in the fit engine (-0.594 ns) and a recovery endpoint of the core reset, both behind chains of single-strength buffers from placement's repair, and the dac window at mismatched loads (R9).
 
