@@ -11,8 +11,9 @@ the pending list alone: the rows for hold and antenna had nothing under them any
 (-0.023 ns) had no row. Commit fe8169d mended the list and nothing else. `signoff run signoff/satipo.toml -j 8`
 in a second clone of fe8169d, reading the same layout, gave SIGNOFF OPEN: 24 checks passed, and routing, slack,
 clocks, electrical and record are open, each on a pending row. The figures below are from that run. `make signoff`
-was then started again in the first clone, brought to the list's commit. make found every stage up to date and
-began the sign-off again, but the run had not ended when the session closed, so it has no verdict.
+was then started again in the first clone, brought to commit 21037bb (the same list). make found every stage up to date and
+began the sign-off again. It was stopped during DRC, so that CI could run before the session closed, and has
+no verdict.
 
 .. list-table::
    :header-rows: 1
