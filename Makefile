@@ -4,6 +4,8 @@ include scripts/checks.mk
 
 SIGNOFF = signoff run signoff/satipo.toml
 SIGNOFF_CORES ?= 6
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from a whole run that has no miss outside signoff/pending
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci ci-function ci-early unit bench signoff check-final
 
@@ -48,6 +50,6 @@ check-final: $(BUILD_DIR)/final.odb $(ROUTE_DIR)/6_eco.spef
 # every result from a clean checkout to GDS, then the whole sign-off and the project's own checks
 signoff: $(BUILD_DIR)/final.gds runs/satipo_route.png
 	status=0; \
-	$(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	exit $$status

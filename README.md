@@ -67,7 +67,7 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 |---|---|
 | `.ci/run` | the CI: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the unit benches and the four-state simulation with its self-test, beside the flow through global placement (`make ci-place`), then `signoff run --early` on the placed database |
-| `make signoff` | every result from a clean checkout: synthesis to GDS, the whole `signoff run`, and `make check-final` |
+| `make signoff` | every result from a clean checkout: synthesis to GDS, the whole `signoff run`, and `make check-final`; with `SIGNOFF_FLAGS=--record` the sign-off writes runs/signoff.csv when no miss lies outside signoff/pending |
 | `make check-final` | the project's checks on the final database, with their self-tests |
 | `make place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow up to each stage |
 | `make timing-cts`, `timing-grt`, `timing-eco` | each mode at each corner, one session each |
