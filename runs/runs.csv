@@ -23,3 +23,5 @@ third pass (make signoff): clock tree,3,clock tree,-0.597,-2.3,-,-,-,+0.008,-,-,
 third pass (make signoff): global route before repair,3,global route,-2.224,-301.1,-,-,-,-0.219,0,-,-
 third pass (make signoff): global route after repair,3,global route,-0.698,-12.3,-,-,-,-0.042,0,-,-
 third run (sign-off of the make signoff layout),3,sign-off,-0.594,-8.7,-0.020,-0.594,-8.7,+0.046,-,0,2268053
+fourth run (make signoff --record at ba75023),3,sign-off,-0.594,-8.7,-0.020,-0.594,-8.7,+0.046,-,0,2268053
+fourth pass trial: second routed repair (ECO_SIZE=1; not signed off),3,routed repair,-0.206,-0.4,-0.020,-0.206,-0.4,+0.045,-,-,-

@@ -1,6 +1,64 @@
 Sign-off
 ========
 
+Fourth full run, from make signoff with --record
+------------------------------------------------
+
+`make signoff NUM_CORES=12 FINISH_THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` ran in a fresh clone of
+commit ba75023 with an empty build folder, with the pending list as mended after the third run and without its
+record row. Nothing was resumed or edited by hand. The GDS was written after 109 minutes, the sign-off ended after
+4 h 9 min (drc last, 140 minutes) and make check-final after 4 h 21 min; placement and routing trials (route.rst,
+fourth pass) shared the machine on up to 6 threads, which the third run's 3 h 36 min did not have.
+
+The verdict is SIGNOFF OPEN: 24 checks pass, routing, slack, clocks and electrical are open, each miss on a row of
+signoff/pending, and lock, frozen, rebuilt, levels and faults are not applicable. lock read no locked copy beside
+the clone, and compared nothing. record is not applicable in a recording run: it wrote its 18 figures to
+runs/signoff.csv, which is committed as that run wrote it.
+
+Excerpt of the sign-off's output, its check lines and verdict (the lock line, which names the folder it looked in, is left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        13 of 13 items passed, 45 s
+    PASS  placement    3 of 3 items passed, 58 s
+    PASS  size         2 of 2 items passed, 79 s
+    PASS  structure    7 of 7 items passed, 80 s
+    PASS  antenna      1 of 1 items passed, 138 s
+    PASS  grid         11 of 11 items passed, 240 s
+    PASS  coverage     3 of 3 items passed, 249 s
+    PASS  parasitics   3 of 3 items passed, 264 s
+    OPEN  electrical   10 of 28 items passed, 267 s
+    PASS  equiv        6 of 6 items passed, 282 s
+    PASS  corners      15 of 15 items passed, 284 s
+    OPEN  slack        56 of 63 items passed, 285 s
+    PASS  crossings    19 of 19 items passed, 304 s
+    PASS  macros       19 of 19 items passed, 343 s
+    PASS  mutants      2 of 2 items passed, 349 s
+    PASS  exceptions   3 of 3 items passed, 394 s
+    OPEN  clocks       22 of 27 items passed, 396 s
+    PASS  constrained  26 of 26 items passed, 400 s
+    PASS  sdc          34 of 34 items passed, 400 s
+    PASS  gatesim      16 of 16 items passed, 565 s
+    PASS  power        5 of 5 items passed, 944 s
+    OPEN  routing      5 of 6 items passed, 1004 s
+    PASS  rtl          6 of 6 items passed, 1171 s
+    PASS  ir           2 of 2 items passed, 1182 s
+    PASS  lvs          26 of 26 items passed, 2730 s
+    PASS  drc          3 of 3 items passed, 8387 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN satipo (not signed off): 24 passed; open: routing, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The layout is the third run's: the layout picture is the same file byte for byte, and the sign-off's figures are
+equal, setup -0.5943 ns and recovery -0.0232 ns in func at the slow corner, hold +0.0457 ns, power 68.38 mW. The
+table of the third run below therefore holds for this run. make check-final gave the same results too: every
+floorplan, pad and chain check passes, hold buffers 0.90% (620), four-state simulation and every self-test pass,
+and port_windows fails at the slow corner (dac_data[8] -2.032 ns with 10 pF on the clock and 2 pF on the data;
+fast within 1.141 ns). So make exits non-zero, on that listed row.
+
 Third full run, from make signoff
 ---------------------------------
 
