@@ -30,7 +30,10 @@ ci:
 include flow/route.mk
 
 # layout to GDS from the repaired routed database
-FINISH_DB = $(ROUTE_DIR)/6_eco.odb
+# ECO_SIZE=1 adds the second routed repair (flow/eco_size.tcl); it is off until a whole run has been made with it
+ECO_SIZE ?= 0
+ROUTED = $(if $(filter 1,$(ECO_SIZE)),6_eco2,6_eco)
+FINISH_DB = $(ROUTE_DIR)/$(ROUTED).odb
 include flow/finish.mk
 
 runs/satipo_route.png: $(BUILD_DIR)/final.odb flow/picture.tcl flow/picture.py
@@ -38,11 +41,11 @@ runs/satipo_route.png: $(BUILD_DIR)/final.odb flow/picture.tcl flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/picture_final_boxes.txt $@
 
 # the project's own checks on the final database
-check-final: $(BUILD_DIR)/final.odb $(ROUTE_DIR)/6_eco.spef
+check-final: $(BUILD_DIR)/final.odb $(ROUTE_DIR)/$(ROUTED).spef
 	status=0; \
 	$(CHECK_ENV) CHECK_DB=$(abspath $(BUILD_DIR)/final.odb) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory check-hold HOLD_DB=$(BUILD_DIR)/final.odb || status=1; \
-	$(MAKE) --no-print-directory check-ports PORT_DB=$(BUILD_DIR)/final.odb PORT_SPEF=$(ROUTE_DIR)/6_eco.spef || status=1; \
+	$(MAKE) --no-print-directory check-ports PORT_DB=$(BUILD_DIR)/final.odb PORT_SPEF=$(ROUTE_DIR)/$(ROUTED).spef || status=1; \
 	$(MAKE) --no-print-directory selftest-checks || status=1; \
 	$(MAKE) --no-print-directory fourstate fourstate-selftest || status=1; \
 	exit $$status

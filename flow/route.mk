@@ -2,7 +2,7 @@
 ROUTE_DIR ?= $(BUILD_DIR)
 ROUTE_ENV = $(STAGE_ENV) BUILD_DIR=$(abspath $(ROUTE_DIR))
 
-.PHONY: cts grt route eco timing-cts timing-grt timing-eco
+.PHONY: cts grt route eco timing-cts timing-grt timing-eco timing-eco2
 
 cts: $(ROUTE_DIR)/4_cts.odb
 grt: $(ROUTE_DIR)/5_grt.odb
@@ -52,6 +52,23 @@ $(ROUTE_DIR)/6_eco.spef: $(ROUTE_DIR)/6_eco.odb
 	$(ROUTE_ENV) EXTRACT_DB=$(abspath $<) $(OPENROAD) -exit -no_init flow/extract.tcl 2>&1 \
 	  | tee $(ROUTE_DIR)/extract_6_eco.log
 	@test -f $@ -a $@ -nt $<
+
+# second repair of the routed database: weak buffers on the paths that still fail, sized up under 6_eco's
+# extracted parasitics (flow/eco_size.tcl); in the flow with ECO_SIZE=1
+$(ROUTE_DIR)/eco_size.inputs: $(ROUTE_DIR)/eco.inputs FORCE
+	$(call fingerprint,$< flow/eco_size.tcl)
+
+$(ROUTE_DIR)/6_eco2.odb: $(ROUTE_DIR)/eco_size.inputs $(ROUTE_DIR)/6_eco.spef
+	$(ROUTE_ENV) $(OPENROAD) -exit -no_init flow/eco_size.tcl 2>&1 | tee $(ROUTE_DIR)/eco_size.log
+	@test -f $@ -a $@ -nt $<
+
+$(ROUTE_DIR)/6_eco2.spef: $(ROUTE_DIR)/6_eco2.odb
+	$(ROUTE_ENV) EXTRACT_DB=$(abspath $<) $(OPENROAD) -exit -no_init flow/extract.tcl 2>&1 \
+	  | tee $(ROUTE_DIR)/extract_6_eco2.log
+	@test -f $@ -a $@ -nt $<
+
+timing-eco2: $(ROUTE_DIR)/6_eco2.spef
+	$(call timing_tree_of,$(ROUTE_DIR)/6_eco2.odb)
 
 # every mode at each corner, one corner a session
 timing_tree_of = $(foreach sdc,$(SDC_FILES),$(foreach corner,slow fast, \

@@ -392,3 +392,83 @@ threads, eco.tcl unchanged, the slow and fast SPEFs of 6_eco as its input). It i
 setup went from -0.690 to -0.569 ns and hold was met at both corners (+0.061 ns at fast), but the worst path became
 a recovery path through the reset net's buffer chains (-0.569 ns), so the round alone does not close timing. The
 next step is a balanced buffer tree for the reset and the program-counter selects at placement.
+
+Fourth pass, make signoff again, and a second routed repair (trial)
+-------------------------------------------------------------------
+
+`make signoff NUM_CORES=12 FINISH_THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` was run in a fresh clone of
+commit ba75023 with an empty build folder. The flow and the RTL are those of the third pass, and the layout came
+out the same: the sign-off's setup and recovery figures at the slow corner equal the third pass's to the picosecond
+(-0.5943 and -0.0232 ns). Its sign-off is the fourth run in signoff.rst. The flow's own extraction of the repaired
+database reads setup -0.594 ns and hold +0.046 ns at the fast corner, as sign-off does; that of 6_final, before
+the routed repair, reads -1.826 ns.
+
+Placement trials (scratch folder, 1 thread each, from the second pass's 3_gpl.odb; not in the flow). The buffer
+chains are in place before the electrical repair: global placement's timing-driven mode keeps the 6,738 buffers
+of its virtual repair (named place*, 5,757 of them buf_1), and chains of up to 9 buffers in a row. The repair at
+placement adds 1,706 more (fanout*), to chains of up to 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant of the repair at placement
+     - Setup after repair_design (ns, placement parasitics)
+     - After repair_timing
+     - Longest buffer chain
+   * - as in the flow
+     - -1.10
+     - -0.10
+     - 10
+   * - buf_1 not used
+     - -1.01
+     - -0.15
+     - 10
+   * - global placement's buffers removed, buf_1 not used
+     - -11.59
+     - not run
+     - 10
+   * - gain buffering (-buffer_gain 4, deprecated in this OpenROAD)
+     - -7.45 with its buffers removed first; a crash (EST-0104) without
+     - not run
+     - 20
+
+None of these is better at placement, where the chains' delay is not yet seen: the placement estimate puts
+the whole design within 0.15 ns. The chains cost their time once the wires are routed.
+
+Routed trial (flow/eco_size.tcl, run by hand in a scratch folder on the fourth pass's 6_eco.odb and its
+extracted parasitics, 4 threads; in the flow only with ECO_SIZE=1, which no whole run has used yet). The first
+routed repair (eco.tcl) times the nets it changes with wire-load models: after its own edits it reads -1.371 ns
+at fit lane 0 of the demodulator, which meets at sign-off, so it cannot aim at the paths that sign-off fails.
+The new stage reads 6_eco's extraction, where its timing equals sign-off's (-0.594 ns) until a cell changes, and
+tries each buf_1 and buf_2 on a failing setup or recovery path at buf_4 and buf_8, keeping the size that lowers
+the total negative slack without worsening the worst slack. It kept 8 of 51 candidates (104 trials), legalized
+with every other cell locked, and routed the 13 touched nets again (detailed route clean, no antenna violation,
+22 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted parasitics, slow and fast corners
+     - 6_eco (fourth pass): the flow's extraction log, and sign-off for recovery and shift
+     - 6_eco2 (trial): the flow's timing_tree.tcl in each mode
+   * - setup, func and bist, slow (ns)
+     - -0.594
+     - -0.206
+   * - TNS, func, slow (ns)
+     - -8.8
+     - -0.4
+   * - recovery, worst (ns)
+     - -0.023
+     - +0.49
+   * - setup, shift, slow (ns)
+     - -0.020
+     - -0.020
+   * - hold, fast (ns)
+     - +0.046
+     - +0.045
+
+The worst path left after the trial runs from lane 0's sample_term through the carry chain of i_high to bit 22
+(-0.21 ns), whose last gate, an a21oi_2, takes 1.20 ns on its routed load; then irq's output budget (-0.10 ns) and
+a fit-engine sum (-0.06 ns). The trial's layout has not been streamed or signed off. The stage also removes the
+first route's fill when no antenna round ran, which eco.tcl leaves to its antenna rounds: without it the second
+fill placement doubled the fillers (DPL-0033) in the trial's first attempt.
