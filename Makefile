@@ -51,9 +51,29 @@ check-final: $(BUILD_DIR)/final.odb $(ROUTE_DIR)/$(ROUTED).spef
 	$(MAKE) --no-print-directory fourstate fourstate-selftest || status=1; \
 	exit $$status
 
-# every result from a clean checkout to GDS and the hand-off views, then the whole sign-off and the project's own checks
+# scan shift through every chain of the final database
+SCAN_FINAL_DIR ?= build/scan-final
+
+.PHONY: scan-final ir-picture
+
+scan-final: $(BUILD_DIR)/final.odb
+	scripts/scan_shift.sh $< $(SCAN_FINAL_DIR)
+
+# static drop of each rail from the sign-off's own IR run
+SIGNOFF_DIR ?= build/signoff/satipo
+IR_PICTURE ?= runs/satipo_ir.png
+
+ir-picture:
+	$(PYTHON_EXE) flow/ir_picture.py $(SIGNOFF_DIR)/ir/VDD.voltage.csv $(SIGNOFF_DIR)/ir/VSS.voltage.csv $(IR_PICTURE)
+
+# every result from a clean checkout to GDS and the hand-off views, then the whole sign-off, the project's own checks
+# and the hand-off results
+# Every step after the sign-off runs whatever the steps before it gave, and a failure of any of them fails the target.
 signoff: $(BUILD_DIR)/final.gds views runs/satipo_route.png
 	status=0; \
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory timing-report || status=1; \
+	$(MAKE) --no-print-directory scan-final || status=1; \
+	$(MAKE) --no-print-directory ir-picture || status=1; \
 	exit $$status

@@ -2,6 +2,21 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 set start [clock seconds]
 
+# tree buffer left without a load
+proc remove_unloaded_tree_net { net } {
+  global tree_nets
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  set driver [$net getFirstOutput]
+  if {$loads == 0 && $driver != "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set tree_nets [lsearch -all -inline -not -exact $tree_nets $net]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
 # the repair can restart from the built tree
 if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
   load_stage $build_dir/4_cts_tree.odb
@@ -220,6 +235,47 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
       break
     }
   }
+
+  # early gates
+  # A gate whose registers stay early with every tap in reach gets buffers in front of its clock pin. The fit
+  # engine's seven sum gates came out 0.43 ns early, which their accumulators' carry chains paid in setup.
+  estimate_parasitics -placement
+  set all_mean [mean [dict values [register_arrivals slow]]]
+  set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+  foreach gate $gates {
+    set registers [branch_registers $gate]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] gate_x gate_y
+    set added 0
+    for {set round 0} {$round <= 6} {incr round} {
+      set arrivals {}
+      foreach pin $registers {
+        lappend arrivals [clock_arrival $pin slow]
+      }
+      set late [expr {[mean $arrivals] - $all_mean}]
+      if {$late > -0.15 || $round == 6} {
+        break
+      }
+      set net [odb::dbNet_create $block [$gate getName]_delay_$added]
+      $net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $delay_master [$gate getName]_delay_${added}_buffer]
+      [$buffer findITerm A] connect [$clock_pin getNet]
+      [$buffer findITerm X] connect $net
+      $clock_pin disconnect
+      $clock_pin connect $net
+      $buffer setLocation $gate_x $gate_y
+      $buffer setPlacementStatus PLACED
+      incr added
+      estimate_parasitics -placement
+      worst_slack -max
+    }
+    if {$added > 0} {
+      puts [format "gate %s: %d buffers in front, registers %.3f ns from the mean" [$gate getName] $added $late]
+    }
+  }
   estimate_parasitics -placement
   report_tree 4_cts_gates slow
 
@@ -271,18 +327,8 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
       lappend leaves $buffer
     }
 
-    # tree buffers left without a load
     foreach net [lsort -unique $old_nets] {
-      set loads 0
-      foreach iterm [$net getITerms] {
-        incr loads [$iterm isInputSignal]
-      }
-      set driver [$net getFirstOutput]
-      if {$loads == 0 && $driver != "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-        set tree_nets [lsearch -all -inline -not -exact $tree_nets $net]
-        odb::dbInst_destroy [$driver getInst]
-        odb::dbNet_destroy $net
-      }
+      remove_unloaded_tree_net $net
     }
 
     # tap, with the leaf delay first guessed and then measured
@@ -351,6 +397,64 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
       }
       puts "forwarded $clock: back on [[lindex $kept 0] getName]"
     }
+  }
+
+  # outputs against the clock pin
+  # irq must settle within the period of the clk_core pin, and its pad takes 4.7 ns into 10 pF at the slow corner,
+  # so its register takes its clock from the earliest free tree net in reach, on a leaf buffer of its own. Its
+  # inputs, a few status and mask bits, then get that much less time.
+  set forwarded [forwarded_ports]
+  foreach port [all_outputs] {
+    set port_name [get_full_name $port]
+    if {[dict exists $forwarded $port_name]} {
+      continue
+    }
+    set register [lindex [lindex [launch_path $port_name] 2] 0]
+    set clock_pin [$register findITerm CLK]
+    if {$clock_pin == "NULL"} {
+      continue
+    }
+    set old_net [$clock_pin getNet]
+    if {[lsearch -exact $tree_nets $old_net] < 0} {
+      continue
+    }
+    lassign [$register getLocation] x y
+    set best ""
+    foreach candidate $tree_nets {
+      set driver [$candidate getFirstOutput]
+      if {$candidate == $old_net || $driver == "NULL" || [llength [$candidate getITerms]] - 1 >= 8
+          || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > 800 * $dbu} {
+        continue
+      }
+      set arrival [clock_arrival [[$driver getInst] getName]/X slow]
+      if {$arrival != "" && ($best == "" || $arrival < $best_arrival)} {
+        set best $candidate
+        set best_arrival $arrival
+      }
+    }
+    if {$best == ""} {
+      puts "early output $port_name: no free tree net within 800 um, left on [$old_net getName]"
+      continue
+    }
+    set before [clock_arrival [$register getName]/CLK slow]
+    set net [odb::dbNet_create $block ${port_name}_clock_leaf]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $buffer_master ${port_name}_clock_leaf_buffer]
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $best
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    remove_unloaded_tree_net $old_net
+    estimate_parasitics -placement
+    worst_slack -max
+    puts [format "early output %s: register %s from %.3f to %.3f ns, tap %s at %.3f ns" $port_name \
+      [$register getName] $before [clock_arrival [$register getName]/CLK slow] [$best getName] $best_arrival]
   }
 
   # bessel branch

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] eco_hold.tcl]
 set start [clock seconds]
 
 # extracted parasitics of the routed database, from flow/extract.tcl
@@ -84,7 +85,7 @@ dict for {name net} $overloaded {
 puts "eco: $buffered drivers buffered for slew or capacitance"
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
-repair_hold -hold_margin 0.06 -max_buffer_percent 5 -skip_buffer_removal
+repair_hold_at_endpoints 0.05 0.1
 detailed_placement
 check_placement -verbose
 stage_time repair $start

@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] eco_hold.tcl]
 set start [clock seconds]
 set ::clock_tree_built 1
 load_stage $build_dir/6_eco.odb
@@ -203,6 +204,11 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 upsize_failing_cells
 upsize_overloaded_drivers $build_dir/reports/6_eco2_electrical_before.rpt
+
+# hold under the first repair's extraction
+# The first repair's drive buffers take over routed nets whose delay had kept some scan and register inputs
+# clear of hold, which only its extraction shows.
+repair_hold_at_endpoints 0.03 0.1
 report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/6_eco2_electrical_after.rpt
 report_worst_slack -max -digits 3
 report_tns -digits 3

@@ -180,16 +180,18 @@ foreach inst [$block getInsts] {
 }
 puts "electrical: [llength $pad_nets] input pads and $macro_buffers macro inputs buffered"
 
-# forwarded ports
+# output ports
 # A forwarded clock and its data must change within 2 ns of each other at the pins for any board load from 2 to
 # 10 pF, and between those loads the pads alone spread by 1.0 ns at the slow corner. Every port of such an
 # interface is launched alike: its register stands at the core's edge in front of its pad and drives the pad
-# through one buffer beside it. The buffers that global placement put between them are taken out. A register that
+# through one buffer beside it. irq and spi_miso are launched so too, since their pads take 4.7 ns of their
+# budgets into 10 pF. The buffers that global placement put between them are taken out. A register that
 # resets to one keeps its value inverted, and the low result bits pass the scan-out multiplexer, so such cells stay
 # in line between the register and the buffer. The clock tree gives each interface leaves of its own (cts.tcl).
 set launches {}
 set chain {}
-dict for {port clock} [forwarded_ports] {
+foreach port [all_outputs] {
+  set port [get_full_name $port]
   lassign [launch_path $port] pad buffers cells
   foreach buffer $buffers {
     lappend chain [$buffer getName]
@@ -261,7 +263,7 @@ global_connect
 foreach buffer $launch_buffers {
   $buffer setDoNotTouch 1
 }
-puts "forwarded ports: [expr {[llength $launches] / 3}] registers at their pads, [llength $chain] buffers taken out"
+puts "output ports: [expr {[llength $launches] / 3}] registers at their pads, [llength $chain] buffers taken out"
 
 # electrical repair
 # repair_design leaves a net alone that case analysis holds constant, such as scan_en and test_mode in the flow's

@@ -36,7 +36,7 @@ $(ROUTE_DIR)/6_final.odb: $(ROUTE_DIR)/route.inputs $(ROUTE_DIR)/5_grt.odb
 	@test -f $@ -a $@ -nt $<
 
 $(ROUTE_DIR)/eco.inputs: $(ROUTE_DIR)/route.inputs FORCE
-	$(call fingerprint,$< flow/extract.tcl flow/eco.tcl flow/eco_route.tcl)
+	$(call fingerprint,$< flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_hold.tcl)
 
 # extraction and the repair of the routed database
 $(ROUTE_DIR)/6_final.spef: $(ROUTE_DIR)/eco.inputs $(ROUTE_DIR)/6_final.odb
@@ -56,7 +56,7 @@ $(ROUTE_DIR)/6_eco.spef: $(ROUTE_DIR)/6_eco.odb
 # second repair of the routed database: weak buffers on the paths that still fail, sized up under 6_eco's
 # extracted parasitics (flow/eco_size.tcl); in the flow with ECO_SIZE=1
 $(ROUTE_DIR)/eco_size.inputs: $(ROUTE_DIR)/eco.inputs FORCE
-	$(call fingerprint,$< flow/eco_size.tcl)
+	$(call fingerprint,$< flow/eco_size.tcl flow/eco_hold.tcl)
 
 $(ROUTE_DIR)/6_eco2.odb: $(ROUTE_DIR)/eco_size.inputs $(ROUTE_DIR)/6_eco.spef
 	$(ROUTE_ENV) $(OPENROAD) -exit -no_init flow/eco_size.tcl 2>&1 | tee $(ROUTE_DIR)/eco_size.log

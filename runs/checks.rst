@@ -53,6 +53,15 @@ The project's own checks and the bad input on which each was seen to fail.
        copies of rtl/satipo.v with pad_sync on an output pad cell and without pad_vss_n1
      - FAIL pad_list naming the line or instance ("cannot parse", "not in the pad ring", "87 leads, not 88",
        "on the input port sync"), exit 1 (make 2), and doc/pad_list.rst left as it was
+   * - scripts/scan_shift.sh on the final database (make scan-final)
+     - chain 2 cut at its 1000th flop in a copy of the fifth run's final database (tests/scan/cut_chain.tcl)
+     - FAIL scan_shift: not every chain reaches its scan-out mux (chain 2 of 999 flops), and with
+       SCAN_DEPTHS="2004 2004 2004 2004" FAIL scan_shift: 256 of 1024 bits differ, make Error 1 both times
+   * - flow/ir_picture.py (make ir-picture)
+     - copies of the fifth run's VDD.voltage.csv cut inside a line, a VSS file that is empty, one with its header
+       alone and one with the voltage 0.00x1 on line 101, and a missing file
+     - FAIL ir_picture naming the rail and file ("ends inside a line", "has no header line", "holds no voltages",
+       "cannot parse line 101", "cannot read"), exit 1 (make 2), and no picture written
    * - every check above
      - a missing database, SPEF or tool
      - FAIL with the missing item named
@@ -79,6 +88,9 @@ was then removed from the RTL.
 
 The bad inputs of the testbench checks were edits to a scratch copy of tb/satipo_tb.sv, built as
 tests/run_bench.sh builds it (with RTL_PROBES) or as sign-off does (without).
+
+A voltage file cut exactly at the end of a line reads as a shorter grid, so ir_picture.py cannot catch that case.
+It prints the node count of each rail, which is about 226,000 in the fifth run.
 
 The self-tests run in `make check-final`, which `make signoff` calls. They need a placed database with stitched
 chains, the power-grid database and a database after the clock tree, all of which the flow writes.

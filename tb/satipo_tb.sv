@@ -1385,7 +1385,11 @@ module satipo_tb;
       m_halt = 0;
       arm_restart();
     end
-    expect_read(ADDR_BIST_RESULT, {7'b1000000, fails}, 16'hFFFF);
+    spi_read(ADDR_BIST_RESULT, value);
+    $display("BIST_RESULT %h expected %h corrupt_macro %0d port_b_macro %0d port_b_fault %0d cycles %0d",
+             value, {7'b1000000, fails}, corrupt_macro, port_b_macro, port_b_fault, cycles);
+    if (value !== {7'b1000000, fails})
+      fail($sformatf("BIST_RESULT reads %h, expected %h", value, {7'b1000000, fails}));
     expect_read(ADDR_STATUS, 16'h0002, 16'h0007);
     expect_read(ADDR_IRQ_STATUS, 16'h0002, 16'h000A);
     spi_read(ADDR_BIST_CYCLES, value);
@@ -1471,12 +1475,13 @@ module satipo_tb;
         fail($sformatf("BIST with macro %0d corrupted took %0d cycles, the clean run %0d", m, cycles, first));
     end
 
-    // port B write faults on two different accumulators, each reported against that macro alone
-    port_b_macro = $urandom_range(5, 8);
-    for (int kind = 1; kind <= 2; kind++) begin
-      port_b_fault = kind;
-      run_one_bist(9'(1 << port_b_macro), 0, cycles);
-      port_b_macro = 5 + (port_b_macro - 5 + $urandom_range(1, 3)) % 4;
+    // both port B write faults on every accumulator, each reported against that macro alone
+    for (int m = 5; m < 9; m++) begin
+      for (int kind = 1; kind <= 2; kind++) begin
+        port_b_macro = m;
+        port_b_fault = kind;
+        run_one_bist(9'(1 << m), 0, cycles);
+      end
     end
     port_b_macro = -1;
     port_b_fault = 0;
@@ -1971,7 +1976,7 @@ module satipo_tb;
     #(100.0);
     case (test_name)
       "workload": limit_us = 1200;
-      "bist": limit_us = 2500;
+      "bist": limit_us = 3200;
       "resets": limit_us = 3000;
       "spi": limit_us = 1800;
       "sync": limit_us = 1500;

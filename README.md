@@ -71,10 +71,12 @@ One check of the command cannot serve this design: routing top_layer counts the 
 |---|---|
 | `.ci/run` | the CI: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the unit benches and the four-state simulation with its self-test, beside the flow through global placement (`make ci-place`), then `signoff run --early` on the placed database |
-| `make signoff` | every result from a clean checkout: synthesis to GDS, the hand-off views, the whole `signoff run`, and `make check-final`; with `SIGNOFF_FLAGS=--record` the sign-off writes runs/signoff.csv when no miss lies outside signoff/pending; the second routed repair (flow/eco_size.tcl) runs before the GDS by default, and `ECO_SIZE=0` leaves it out |
+| `make signoff` | every result from a clean checkout: synthesis to GDS, the hand-off views, the whole `signoff run`, then `make check-final`, `make timing-report`, `make scan-final` and `make ir-picture`, each of which runs whatever the others gave and fails the target when it fails; with `SIGNOFF_FLAGS=--record` the sign-off writes runs/signoff.csv when no miss lies outside signoff/pending; the second routed repair (flow/eco_size.tcl) runs before the GDS by default, and `ECO_SIZE=0` leaves it out |
 | `make check-final` | the project's checks on the final database, with their self-tests |
 | `make views` | the hand-off views in build/views/ from the final database: GDS with seal ring and fill, LEF abstract, netlists with and without supplies, Liberty models of the func mode and SPEF at the slow, typical and fast corners, and the SDC of each mode |
 | `make timing-report` | setup and hold of each mode at the slow and fast corners on the final database with its extraction, with the worst paths and the port budgets, in build/reports/timing/ (summary.txt) |
+| `make scan-final` | the scan shift simulation (scripts/scan_shift.sh) through all four chains of the final database, in build/scan-final/ |
+| `make ir-picture` | runs/satipo_ir.png, the static drop of each rail from the sign-off's IR run (build/signoff/satipo/ir/), with the worst and mean drop of each rail |
 | `make place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow up to each stage |
 | `make timing-cts`, `timing-grt`, `timing-eco` | each mode at each corner, one session each |
 | `make unit` | the unit benches |
