@@ -78,6 +78,10 @@ name = ["pad_adc_cnv/pad", "pad_dac_clk/pad", "pad_dac_data_*/pad", "pad_res_clk
         "pad_res_valid/pad", "pad_spi_miso/pad", "pad_irq/pad"]
 reason = "every output drives a 10 pF board load, above the pads' own Liberty limits of 2.6 pF and 1.2 ns, and within their delay tables"
 
+[[timing.offset]]
+name = ["u_core.u_reg_file.irq$_DFF_PN0_"]
+reason = "irq is timed against the clk_core pin, and its pad takes 4.7 ns of the 8.33 ns period into 10 pF at the slow corner, so its register is clocked from the earliest tree net in reach, ahead of the mean (flow/cts.tcl)"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
