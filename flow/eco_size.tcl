@@ -46,7 +46,8 @@ proc drive_families { } {
 
 # Each cell on a failing max path is tried at every stronger drive of its family, and kept at the size that most
 # lowers the total negative slack without making the worst setup slack worse, or hold at the fast corner worse
-# than it was or than zero; else it is put back. Clock tree cells, pads and macros are left alone.
+# than it was or than zero; else it is put back. Clock tree cells, pads, macros and the ports' launch buffers,
+# which are not to be touched, are left alone.
 proc upsize_failing_cells { } {
   set families [drive_families]
   set lib_cells [dict create]
@@ -64,7 +65,8 @@ proc upsize_failing_cells { } {
         set inst [$pin instance]
         set ref [get_property $inst ref_name]
         set name [get_full_name $inst]
-        if {[dict exists $seen $name] || ![regexp {^(sg13g2_.+)_(\d+)$} $ref -> family]
+        if {[dict exists $seen $name] || [[sta::sta_to_db_inst $inst] isDoNotTouch]
+            || ![regexp {^(sg13g2_.+)_(\d+)$} $ref -> family]
             || ![dict exists $families $family] || [lindex [dict get $families $family] end] == $ref
             || [[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] == "CLOCK"} {
           continue
@@ -148,7 +150,7 @@ proc upsize_overloaded_drivers { report } {
   dict for {name net} $drivers {
     set inst [get_cells $name]
     set ref [get_property $inst ref_name]
-    if {![regexp {^(.*)_(\d+)$} $ref -> family strength]} {
+    if {[[sta::sta_to_db_inst $inst] isDoNotTouch] || ![regexp {^(.*)_(\d+)$} $ref -> family strength]} {
       continue
     }
     # the first library read is the slow corner's, whose cells the database's masters follow
