@@ -4,7 +4,7 @@ include scripts/checks.mk
 
 SIGNOFF = signoff run signoff/satipo.toml
 SIGNOFF_CORES ?= 6
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv from a whole run that has no miss outside signoff/pending
+# SIGNOFF_FLAGS=--record writes the whole run's figures to runs/signoff.csv, whatever its verdict
 SIGNOFF_FLAGS ?=
 
 .PHONY: ci ci-function ci-early unit bench signoff check-final

@@ -8,8 +8,8 @@ channel on a byte-wide result port. A host loads the Bessel table, starts the me
 SPI. The chip is one flat level, ``satipo``, in IHP SG13G2, with nine SRAM macros in a ring of 72 pads and a core
 clock of 120 MHz.
 
-The design is not signed off. The fourth full sign-off run ended in SIGNOFF OPEN, and its misses are listed under
-Open items (Sign-off record in runs/, fourth full run).
+The design is not signed off. The sixth full sign-off run ended in SIGNOFF FAIL, and its misses are listed under
+Open items (Sign-off record in runs/, sixth full run).
 
 Package and bond
 ----------------
@@ -20,7 +20,7 @@ the die. The bond order is the list that the floorplan places the pads from, and
 every lead with its pad instance, pad cell, signal or supply, direction and drive. It is generated from the same
 list and the pad ring by ``make pad-list``, and ``make pad-list-check`` fails when it is out of date.
 
-The die is 2,835 um square (die area 8.037 mm2 in the sign-off figures of the fourth full run). Of the 88 leads, 52
+The die is 2,835 um square (die area 8.037 mm2 in the sign-off figures of the sixth full run). Of the 88 leads, 52
 carry signal pads, 12 core supply pads and 8 I/O supply pads. Leads 59 to 74 face the notch in the north-east
 corner of the core, which is kept for the analog front end of a later revision. Their pad sites hold only I/O
 filler, and the leads must be left unconnected on the board. Every signal pad is a 3.3 V pad of the kit's I/O
@@ -63,16 +63,16 @@ The sign-off corners are 1.08 V at 125 C, 1.20 V at 25 C and 1.32 V at -40 C on 
      - Run
    * - static IR drop, VDD
      - 3%
-     - 0.84% (10.1 mV)
-     - Sign-off record, third full run
+     - 0.83% (10.0 mV)
+     - Sign-off record, sixth full run
    * - static IR drop, VSS
      - 3%
-     - 0.78% (9.4 mV)
-     - Sign-off record, third full run
+     - 0.80% (9.6 mV)
+     - Sign-off record, sixth full run
    * - power at the bench workload
      - none
-     - 68.4 mW
-     - Sign-off record, third and fourth full runs
+     - 70.3 mW
+     - Sign-off record, sixth full run
 
 Board timing
 ------------
@@ -80,7 +80,7 @@ Board timing
 Every output drives up to 10 pF. The windows of the ADC bus, of the DAC and result data around their forwarded
 clocks, of the SPI pins and of rst_n and sync are given in the Satipo-DFMI interface, section Board timing, and are
 not repeated here. The DAC and result windows were checked at 2 pF and 10 pF on clock and data in every
-combination, and one combination misses (make check-final in the third full run, see Open items).
+combination, and all are within 2 ns (make check-final in the sixth full run).
 
 Clocks
 ------
@@ -282,11 +282,11 @@ all clear (reference model, record format).
    * - longest fit, core cycles from the job start to the record
      - 640
      - 425
-     - bench workload, fourth full sign-off run
+     - bench workload, sixth full sign-off run
    * - complete banks without a valid record in their period
      - 0
      - 0
-     - bench workload, fourth full sign-off run
+     - bench workload, sixth full sign-off run
 
 Memory BIST
 -----------
@@ -332,8 +332,10 @@ is as follows.
      - BIST done, cleared by writing 1
 
 The specification bounds a run at about 10,890 cycles against the limit of 12,000 (Satipo-DFMI specification,
-section Memory BIST). The bench's bist run measured 10,244 cycles (85.4 us) in the fourth full sign-off run. That
-run also corrupts a read in each macro in turn and expects the fail against that macro alone.
+section Memory BIST). The bench's bist run measured 10,244 cycles (85.4 us) on the RTL and on the final netlist in
+the sixth full run. That run also corrupts a read in each macro in turn, and puts a stuck data bit and then a stuck
+address bit on port B of each accumulator in turn, and expects each fail against that macro alone (BIST record in
+runs/).
 
 Scan test
 ---------
@@ -426,8 +428,8 @@ captures on the falling edge of clk_core, since it runs on the falling edge of t
      - 1
      - ADC, core
 
-The flop counts and the total of 5 lockup latches are those of the final database in the third full run (make
-check-final). The latches per chain and the order of the trees are those of the placed database (Scan record in
+The flop counts of the table are those of the third full run; in the sixth full run the final database holds 2,017,
+2,016, 2,016 and 2,016 flops with 5 lockup latches (make check-final). The latches per chain and the order of the trees are those of the placed database (Scan record in
 runs/, section Chain order), which held 2,001 flops a chain. A lockup latch (sg13g2_dllrq_1) stands at every change
 of clock tree. Its GATE_N is on the clock of the flop before it, so it is transparent while that clock is low and
 holds the old bit while it is high.
@@ -442,16 +444,16 @@ write them, so their content is lost. After a scan test the chip must be reset a
      - Value
      - Run
    * - setup in shift mode, slow, typical and fast corners
-     - -0.020 ns (spi_miso budget), +3.768 ns, +5.759 ns
-     - Sign-off record, third full run
+     - +1.100 ns at slow (spi_miso budget); typical and fast met
+     - Sign-off record, sixth full run
    * - hold in shift mode
-     - met at every corner
-     - Sign-off record, third full run
+     - -0.124 ns at fast and -0.096 ns at typical into the SPI request synchronizer (see Open items)
+     - Sign-off record, sixth full run
    * - shift simulation of the four chains
-     - PASS, 256 bits a chain after 2,001 cycles each
-     - Scan record, on the placed database only
+     - PASS, 256 bits a chain after 2,017, 2,016, 2,016 and 2,016 cycles
+     - Scan record, final database of the sixth full run
 
-The shift simulation has not been run on the final database. No capture cycle was simulated and no ATPG was run
+No capture cycle was simulated and no ATPG was run
 (Scan record in runs/, section Not checked).
 
 Hand-off views
@@ -508,7 +510,7 @@ Hand-off views
 Open items
 ----------
 
-Each miss on the sign-off's pending list is given below with its figure as the list holds it.
+Each miss on the sign-off's pending list is given below with its figure from the sixth full run.
 
 .. list-table::
    :header-rows: 1
@@ -518,44 +520,37 @@ Each miss on the sign-off's pending list is given below with its figure as the l
      - Figure
      - Meaning for the integrator
    * - setup
-     - -0.594 ns in func and bist at the slow corner, 39 endpoints, TNS -8.70 ns, solver to fit lane 0's multiplier
-       (third full run)
-     - 120 MHz is not closed at 1.08 V and 125 C, where the fit engine's results are not guaranteed. The typical
-       and fast corners meet it (+1.259 ns and +1.436 ns in the same run)
-   * - output budgets
-     - irq -0.099 ns in func and bist, spi_miso -0.020 ns in shift, at the slow corner (third full run)
-     - irq settles up to 0.1 ns after its budget against the clk_core edge, which a host that synchronizes irq does
-       not see. A tester that compares spi_miso in shift must strobe it no earlier than 14.98 ns before the next
-       rising edge of clk_core
+     - -0.122 ns in func and bist at the slow corner, 2 endpoints, 0.187 ns in all, into the fit engine's sum
+       accumulators
+     - 120 MHz is not closed at 1.08 V and 125 C by that margin, where the fit results are not guaranteed. The
+       typical and fast corners meet it
+   * - output budget of irq
+     - -0.107 ns in func and bist at the slow corner against the clk_core pin
+     - irq settles up to 0.11 ns after its budget, which a host that synchronizes irq does not see
+   * - hold in shift mode
+     - -0.124 ns at fast and -0.096 ns at typical, into the SPI request synchronizer, which test mode makes
+       synchronous
+     - scan capture can take a wrong value in that synchronizer, so its scan patterns must mask it. Functional
+       operation is not affected, since there the path is a clock-domain crossing
    * - electrical
-     - 18 slew misses at the slow corner (pad_test_mode input 2.03 ns against 1.2 ns), capacitance misses at 4 pins
-       in func and 6 in shift (376 fF against 300 fF), the A_ADDR[5] slew of two Bessel macros at typical and fast
-       (0.54 ns against 0.48 ns) (third full run)
+     - 3 slew misses at slow (up to 3.99 ns against 2.51 ns on repair cells) and one capacitance miss at every
+       corner (614 fF against 300 fF at slow, a Bessel read register)
      - the delays at these pins lie beyond the Liberty tables, so their timing is less certain than the slack
-       figures show. The worst slew is on test_mode, which is static in operation
+       figures show
    * - port skew
-     - 0.516 ns against 0.5 ns at the result port registers in func and bist at slow (third full run)
-     - none at the board, because the result data stays within its 2 ns window (port windows below)
+     - 0.554 ns against 0.5 ns at the result port registers in func and bist at slow
+     - the result port's own window check is the one that bears on the board (port windows below)
    * - clock slew
-     - 179 ps against 150 ps at 2 clock pins at typical, the worst behind a Bessel read gate (third full run)
-     - none at the pins, since the slack figures include it
+     - 690 ps against 150 ps at 9 clock pins at typical, the worst a Bessel read register
+     - none at the pins, since the slack figures include it, but the register's timing lies beyond its tables
    * - routing top layer
      - a fault of the sign-off check, which counts the bond pads on TopMetal2 as signal wiring. No signal wire runs
-       above Metal5 (third full run)
+       above Metal5
      - none, the wiring above Metal5 is the power grid and the bond pads
    * - port windows
-     - dac_data leads dac_clk by up to 2.032 ns at slow with 10 pF on the clock and 2 pF on the data (dac_data[8]).
-       The other load cases and the fast corner are within 2 ns (make check-final, third full run)
-     - the window can be missed when dac_clk is loaded more heavily than dac_data, while equal loads and a lighter
-       clock keep it. The DAC samples on the falling edge of dac_clk, half a period away
+     - met in the sixth full run: -1.498 to +1.582 ns at slow and -0.954 to +0.736 ns at fast over the four
+       load cases (make check-final), and no longer on the pending list
+     - none
    * - clock tree
-     - 0.88 ns of skew at the slow corner after the tree, seven fit-engine sum gates 0.35 ns early (Clock tree and
-       routing record)
+     - 1.219 ns of skew among the clk_core registers at slow after the tree, 1.464 ns at sign-off
      - none at the pins, since the slack figures include it
-   * - RES_DROP
-     - RES_DROP and IRQ_STATUS bit 3 are not reached by the bench, because the result FIFO cannot be filled from
-       outside
-     - the drop counter is not verified, and the host can expect it to stay at 0
-   * - seed collision
-     - a host seed write in the same core cycle as a fit result is not aimed at by the bench
-     - write the seeds before RUN is set, to stay clear of the unverified case

@@ -281,3 +281,106 @@ of their pads with one buffer kind each and leaves of their own: the port window
 slow and -0.939 to +0.749 ns at fast at global route, against -2.032 ns in the fifth run's check-final. From the
 pad Liberty the output pad's own delay spreads by 1.00 ns at slow between 2 and 10 pF (1.37 ns with 5% OCV on both
 pads), so the window has room once the launch is matched.
+
+Hold at the capturing pins
+--------------------------
+
+The hold misses of the closure trial sit on register inputs whose nets also feed setup-critical paths, so a
+buffer on the driver's net cannot serve both. flow/eco_hold.tcl puts a delay cell (sg13g2_dlygate4sd1_1 to
+sd3_1) in front of each pin that misses hold at the fast corner, sized up only while that pin's setup slack at the
+slow corner stays above 0.1 ns, and takes it out again where even the smallest one costs too much. It replaces
+repair_timing -hold in the first routed repair (margin 0.05 ns) and runs again in the second, under the first
+repair's extraction (margin 0.03 ns). The first repair's drive buffers take over routed nets whose delay had kept
+some scan inputs clear of hold, which only that extraction shows:
+
+.. code-block:: text
+
+   eco hold: round 0, 408 pins below a hold slack of 0.05 ns
+   eco hold: 425 delay cells at register inputs
+   0.14    1.14 v u_core.u_harm_demod.sample[7]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+   0.06    1.20 v eco_drive_3327914/X (sg13g2_buf_8)
+   0.01    1.21 v u_core.u_harm_demod.u_lane_0.q_rounded[17]$_DFF_PN0_/SCD (sg13g2_sdfrbpq_1)
+   eco hold: round 0, 32 pins below a hold slack of 0.03 ns
+   eco hold: 35 delay cells at register inputs
+
+On the closure trial's routed layout (scripts of dcb20b4 up to 6_final, 7 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, extracted (func)
+     - repair_timing -hold
+     - Delay cells at the pins
+   * - 6_final, setup at slow and hold at fast
+     - -0.224 ns, -0.224 ns (TNS -12.4 ns)
+     - -0.224 ns, -0.224 ns (TNS -12.4 ns)
+   * - 6_eco, setup at slow and hold at fast
+     - -2.475 ns, -0.233 ns
+     - -0.227 ns, -0.228 ns (TNS -0.6 ns)
+   * - 6_eco2, setup at slow and hold at fast
+     - -1.441 ns, -0.233 ns
+     - -0.169 ns (TNS -0.5 ns), +0.025 ns
+
+Output budgets and early gates
+------------------------------
+
+irq is timed against the clk_core pin, and its pad takes 4.7 ns of the period into 10 pF at the slow corner. In
+the run of commit 6f7d601 (started from a clean checkout and stopped after global route, 8 threads) it read
+-1.431 ns after the tree, and spi_miso in shift -1.032 ns. Both are now launched as the forwarded ports are, with
+the register at the core edge in front of the pad and one buffer, and the irq register takes its clock from the
+earliest free tree net within 800 um. That moves it ahead of the mean arrival, so it is listed under
+[[timing.offset]] in the sign-off configuration with its reason.
+
+The fit engine's seven sum gates found no later tap and stayed about 0.43 ns early, which the accumulators' carry
+chains paid in setup (the worst endpoints since the solver's select moved). A gate that stays more than 0.15 ns
+early after the tap search now gets up to six sg13g2_buf_2 stages in front of its clock pin:
+
+.. code-block:: text
+
+   early output irq: register u_core.u_reg_file.irq$_DFF_PN0_ from 3.556 to 3.079 ns, tap clknet_leaf_2_clk_core_core at 2.724 ns
+   gate u_core.u_fit_engine.g_sum\[0\].u_sum_gate.u_cell: 4 buffers in front, registers -0.114 ns from the mean
+   gate u_core.u_fit_engine.g_sum\[5\].u_sum_gate.u_cell: 4 buffers in front, registers -0.132 ns from the mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (estimate, slow)
+     - Run of 6f7d601
+     - Trial with both changes (8 threads)
+   * - 4_cts, func
+     - -1.431 ns (irq), TNS -10.2 ns
+     - -0.560 ns (fit sums), TNS -2.6 ns
+   * - 4_cts, shift
+     - -1.032 ns (spi_miso)
+     - +0.870 ns
+   * - 5_grt after repair, func setup and hold at fast
+     - -0.268 ns (TNS -2.5 ns), -0.030 ns
+     - -0.232 ns (TNS -0.7 ns), -0.082 ns
+   * - irq at 5_grt (own session)
+     - -0.25 ns in the fifth run
+     - +0.11 ns
+
+Skew among all clk_core registers grew (1.219 ns at slow after the tree, against 0.838 ns in the run of 6f7d601),
+because the gate moves of the tap search overshoot on a few gates (the latest register is on g_sum[1]).
+
+Extracted at 6_final of the same layout, irq read -0.41 ns: the register's clock arrived at 3.46 ns against 2.95 ns
+estimated at global route, on a leaf wire of up to 800 um from its tap. The first routed repair's delay cells then
+left setup at -0.530 ns (TNS -5.8 ns) on the fit engine's state decode into the lanes' operand registers, through
+an sg13g2_inv_1 that takes 1.84 ns on its routed load, which the second routed repair sizes.
+
+.. code-block:: text
+
+   3.46    3.46   clock network delay (propagated)
+   4.47    8.49 ^ pad_irq/pad (sg13g2_IOPadOut16mA)
+          -0.41   slack (VIOLATED)
+   1.84    8.06 ^ _161634_/Y (sg13g2_inv_1)
+          -0.53   slack (VIOLATED)
+
+Commit 2a09403 went further and is not in the flow of the sixth run: irq clocked from the earliest tree net through
+a chain of buf_8 stages at most 400 um apart (3.556 to 2.120 ns at slow after the tree), gated branches whose
+registers' inputs fail setup while their outputs have a nanosecond to spare delayed up to 0.5 ns past the mean, and
+every clock net with a sink over 0.18 ns of slew at slow split (14 nets, among them u_bessel_ram_1.read_pend's leaf
+at 0.748 ns). A trial to global route gave setup -0.123 ns after the tree and -0.139 ns (TNS -0.3 ns) after global
+route without the chain and the split; a whole run with all three reached global route at -0.224 ns (TNS -0.5 ns),
+hold +0.020 ns at fast, and was stopped there, since it could not finish before the release. It is reverted on main
+and stays in the history for the next run.

@@ -35,3 +35,17 @@ electrical trial on the fifth run's netlist (not routed): global route after rep
 closure trial with the platform's wire values: 6_final extracted,3,extraction,-0.782,-29.2,-,-,-,-0.265,-,-,-
 closure trial with fitted wire and via values: 6_final extracted,3,extraction,-2.350,-17.7,-,-,-,-0.172,-,-,-
 closure trial with fitted wire and via values: 6_eco extracted,3,routed repair,-2.269,-9.1,-,-,-,-0.169,-,-,-
+run of 6f7d601 (clean clone; stopped after global route): clock tree,3,clock tree,-1.431,-10.2,-1.032,-1.431,-10.2,+0.024,-,-,-
+run of 6f7d601 (clean clone; stopped after global route): global route after repair,3,global route,-0.268,-2.5,-,-,-,-0.030,0,-,-
+hold at the capturing pins on the closure trial's layout: 6_eco extracted,3,routed repair,-0.227,-1.2,-,-,-,-0.228,-,-,-
+hold at the capturing pins on the closure trial's layout: 6_eco2 extracted,3,routed repair,-0.169,-0.5,-,-,-,+0.025,-,-,-
+trial of 234cac1 (8 threads): clock tree,3,clock tree,-0.560,-2.6,+0.870,-0.560,-2.6,+0.001,-,-,-
+trial of 234cac1 (8 threads): global route after repair,3,global route,-0.232,-0.7,-,-,-,-0.082,0,-,-
+trial of 2a09403 without the irq chain and clock split (4 threads): clock tree,3,clock tree,-0.123,-0.3,+0.870,-0.123,-0.3,+0.001,-,-,-
+trial of 2a09403 without the irq chain and clock split (4 threads): global route after repair,3,global route,-0.139,-0.3,-,-,-,-0.094,0,-,-
+run of 2a09403 (clean clone; stopped after global route): global route after repair,3,global route,-0.224,-0.5,-,-,-,+0.020,0,-,-
+sixth run (8396001 resumed at 9260c38): global route after repair,3,global route,-0.232,-0.7,-,-,-,-0.082,0,-,-
+sixth run (8396001 resumed at 9260c38): 6_final extracted,3,extraction,-0.408,-4.1,-,-,-,-0.215,-,-,-
+sixth run (8396001 resumed at 9260c38): 6_eco extracted,3,routed repair,-0.530,-5.8,-,-,-,-0.032,-,-,-
+sixth run (8396001 resumed at 9260c38): 6_eco2 extracted,3,routed repair,-0.122,-0.3,-,-,-,+0.032,-,-,-
+sixth run (make signoff --record at 8396001; resumed at 9260c38),3,sign-off,-0.122,-0.3,+1.100,-0.122,-0.3,-0.124,-,0,1198342

@@ -166,3 +166,76 @@ The lockup latches and the scan-in paths need hold repair in shift mode, where t
 The flow's SDC (func) holds scan_en and test_mode at 0, so repair in that mode alone does not see them.
 The crossings check of signoff was not run.
 No capture cycle was simulated, and no ATPG was run.
+
+Shift on the final database, sixth run
+--------------------------------------
+
+make scan-final ran in the sixth run's make signoff on its final database (scripts/scan_shift.sh, one thread):
+
+.. code-block:: text
+
+   chain case: 200 flops from u_core.u_harm_demod.channel\[0\]$_DFFE_PN0P_ moved from chain 1 to chain 3 before u_core.u_fit_engine.g_lane\[0\].u_multiplier.high_high\[14\]$_DFF_PN0_
+   chain 0 flops 2017 depth 2017 reaches_mux 1
+   chain 1 flops 2016 depth 2016 reaches_mux 1
+   chain 2 flops 2016 depth 2016 reaches_mux 1
+   chain 3 flops 2016 depth 2016 reaches_mux 1
+   PASS scan_shift: 256 bits a chain out on res_data[3:0] after 2017 2016 2016 2016 cycles
+
+make check-final counted 4 chains of 2,017, 2,016, 2,016 and 2,016 flops with 5 lockup latches.
+
+Shift on the final database, fifth run
+--------------------------------------
+
+`make scan-final` runs scripts/scan_shift.sh on the final database, routed, repaired and filled, which `make signoff`
+now does after the sign-off. It was tried on a copy of the fifth run's final.odb. The netlist is written from that
+database, so the simulation shifts through the chains as routed, with every buffer, delay cell and lockup latch
+that the flow inserted. It has no cell delays beyond the 1 ns on Q, so it checks the order and connection of the
+chains, and the shift mode's timing stands in the Timing record in runs/.
+
+At sign-off the design holds 8,016 scan flops, three more a chain than at placement. The spi tree lies on chain 2
+in this database, with its two lockup latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in, scan out
+     - Flops (depth)
+     - Lockup latches, after flop
+   * - 0
+     - adc_data[0], res_data[0]
+     - 2,004
+     - scan_lockup_0 after 43
+   * - 1
+     - adc_data[1], res_data[1]
+     - 2,004
+     - scan_lockup_1 after 43
+   * - 2
+     - adc_data[2], res_data[2]
+     - 2,004
+     - scan_lockup_2 after 43, scan_lockup_3 after 110
+   * - 3
+     - adc_data[3], res_data[3]
+     - 2,004
+     - scan_lockup_4 after 42
+
+The pattern is one bit a chain a cycle from Verilog's $random with seed 1, driven on adc_data[3:0] 5 ns after each
+rising edge of clk_core at 20 MHz and compared on res_data[3:0] 15 ns before the next one, for 256 cycles after
+each chain's depth (2,260 cycles, 113 us). The run took 1 min 40 s on one thread::
+
+    chain 0 flops 2004 depth 2004 reaches_mux 1
+    chain 1 flops 2004 depth 2004 reaches_mux 1
+    chain 2 flops 2004 depth 2004 reaches_mux 1
+    chain 3 flops 2004 depth 2004 reaches_mux 1
+    PASS scan_shift: 256 bits a chain out on res_data[3:0] after 2004 2004 2004 2004 cycles
+
+With chain 2 cut at its 1000th flop (tests/scan/cut_chain.tcl took the SCD pin of
+u_core.u_fit_engine.u_solver.delta2[18] off its net), the target failed, and with the depths given it failed in the
+simulation::
+
+    chain 2 flops 999 depth 999 reaches_mux 0
+    FAIL scan_shift: not every chain reaches its scan-out mux
+    chain 2: cycle 2004 reads x, 0 was shifted in 2004 cycles before
+    FAIL scan_shift: 256 of 1024 bits differ
+
+No capture cycle was simulated on the final database either.

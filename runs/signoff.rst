@@ -1,6 +1,102 @@
 Sign-off
 ========
 
+Sixth full run, from make signoff with --record
+-----------------------------------------------
+
+`make signoff NUM_CORES=8 FINISH_THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` ran in a fresh clone of commit
+8396001 with an empty build folder, with trials and a second whole run sharing the machine. It stopped in the
+second routed repair (ODB-0368: eco_size.tcl tried to size irq's launch buffer, which placement marks not to be
+touched). The clone was then pulled to commit 9260c38, which changes only flow/eco_size.tcl, and the same command
+was run again in the same folder: every stage before the second routed repair was kept, as the content of its
+inputs had not changed. The resumed part took about 1 h 40 min, drc last at 71 minutes. A clean run of 9260c38
+has not been made.
+
+The verdict is SIGNOFF FAIL: 24 checks pass, slack and clocks fail, routing and electrical are open. The pending
+list that the run started with left out three misses (irq's output budget, hold in shift mode and the port skew)
+and listed the port windows, which now pass. signoff/pending has been set to the run's misses since, and
+`signoff run --only slack,clocks,electrical,routing` on the same build was run with it (below). record wrote the
+run's figures to runs/signoff.csv.
+
+Excerpt of the sign-off's output (the lock line, which names the folder it looked in, is left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        13 of 13 items passed, 26 s
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  placement    3 of 3 items passed, 43 s
+    PASS  antenna      1 of 1 items passed, 78 s
+    PASS  grid         11 of 11 items passed, 117 s
+    PASS  crossings    19 of 19 items passed, 149 s
+    PASS  parasitics   3 of 3 items passed, 152 s
+    OPEN  electrical   16 of 28 items passed, 157 s
+    PASS  equiv        6 of 6 items passed, 158 s
+    FAIL  slack        57 of 63 items passed, 163 s
+    PASS  corners      15 of 15 items passed, 166 s
+    PASS  mutants      2 of 2 items passed, 220 s
+    PASS  macros       19 of 19 items passed, 227 s
+    PASS  exceptions   3 of 3 items passed, 246 s
+    FAIL  clocks       22 of 27 items passed, 246 s
+    PASS  constrained  26 of 26 items passed, 246 s
+    PASS  sdc          34 of 34 items passed, 247 s
+    PASS  coverage     3 of 3 items passed, 256 s
+    PASS  gatesim      16 of 16 items passed, 348 s
+    PASS  power        5 of 5 items passed, 570 s
+    OPEN  routing      5 of 6 items passed, 651 s
+    PASS  rtl          6 of 6 items passed, 696 s
+    PASS  ir           2 of 2 items passed, 726 s
+    PASS  lvs          26 of 26 items passed, 2148 s
+    PASS  drc          3 of 3 items passed, 4268 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL satipo (not signed off): 24 passed; failed: slack, clocks; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fifth run
+     - Sixth run
+   * - setup, func and bist, slow
+     - -0.206 ns, 3 endpoints
+     - -0.122 ns, 2 endpoints, 0.187 ns in all
+   * - irq, func and bist, slow
+     - -0.101 ns
+     - -0.107 ns
+   * - spi_miso, shift, slow
+     - -0.020 ns
+     - +1.100 ns
+   * - hold, func and bist, fast
+     - +0.045 ns
+     - +0.032 ns
+   * - hold, shift, fast
+     - met
+     - -0.124 ns, 6 endpoints
+   * - port skew
+     - 0.517 ns
+     - 0.554 ns, 9 of 21 registers
+   * - clock slew, typical
+     - 179 ps, 2 pins
+     - 690 ps, 9 pins
+   * - electrical misses at slow
+     - 18 slew, 4 to 6 capacitance
+     - 3 slew, 1 capacitance
+   * - port windows at slow (make check-final)
+     - -2.032 ns, missed
+     - -1.498 to +1.582 ns, met
+   * - power at typical
+     - 68.38 mW
+     - 70.34 mW
+
+The setup paths are the fit engine's sum accumulators, whose gates arrive early (runs/closure.rst). irq's register
+took its tap near the pad and its clock came 0.5 ns later extracted than estimated. The hold miss in shift is
+u_spi_slave.wr_toggle into u_request_sync's stage, a crossing that only test mode makes synchronous; both routed
+repairs time hold under the func constraints, where that path is not timed. The first routed repair put 1,203 delay
+cells at capturing pins for hold, and the second sized 8 cells and 10 overloaded drivers and added one delay cell.
+
 Fifth full run, from make signoff with --record
 -----------------------------------------------
 

@@ -15,49 +15,46 @@ The RTL was frozen at commit daa6f51. A later change to the RTL needs a reason f
 
 ## Targets and results
 
-The design is routed, filled and streamed to GDS, and the whole sign-off has been run on it five times. The fifth run was a whole `make signoff` from a clean checkout of commit 032a914, and its verdict is SIGNOFF OPEN: every miss is on signoff/pending with its figure, and runs/signoff.csv holds its main figures. It is not signed off. The RTL and flow changes that followed it (runs/closure.rst) have been run in trials only, and no whole run has used them yet. Figures name the run that gave them (runs/).
+The design is not signed off. The sixth whole run gave SIGNOFF FAIL: every check passes except slack, clocks, electrical and routing, whose misses are listed below and now stand on signoff/pending with their figures. Three of them (irq's output budget, a hold miss in shift mode and the port-register skew) were not on the pending list that the run was started with, which made the verdict FAIL rather than OPEN. Its figures are in runs/signoff.csv, which the run wrote (runs/signoff.rst, sixth run).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| fit cycles (longest fit) | 640 | 425 | bench workload |
-| missed fits | 0 | 0 | bench workload |
-| BIST cycles | 12,000 | 10,244 | bench bist |
-| logic cells (FIT_MULTS = 3) | 57,000 planned (the first synthesis), 64,000 ceiling | 57,072 (70,772 placed cells, 8,016 registers) | runs/signoff.rst, fifth run |
-| die, core | 8.04 mm2 at most (the specification's die area, with the outline frozen at RTL freeze) | 2,835 um square (8.037 mm2), L-shaped core of 3.98 mm2 in a 2,114.9 by 2,116.8 um box; utilization 50.7% at sign-off | runs/signoff.rst, fifth run |
-| utilization over the L at placement start | 53% | 53.01% | runs/placement.rst |
-| global route overflow | 0 | 0 | runs/route.rst, third pass (the fifth run's layout up to the routed repairs) |
-| setup, func and bist, slow corner | 0 or better | -0.206 ns, 3 of 17,552 endpoints, 0.315 ns in all (demodulator lane 0's carry chain to i_high[22]); recovery met; typical +1.259 ns, fast +1.436 ns; shift -0.020 ns at slow (spi_miso budget) | runs/signoff.rst, fifth run |
-| output budgets | 0 or better | irq -0.101 ns (func, bist); spi_miso -0.020 ns in shift | runs/signoff.rst, fifth run |
-| hold, every mode and corner | 0 or better | met: +0.045 ns at fast, +0.084 ns at typical, +0.109 ns at slow | runs/signoff.rst, fifth run |
-| clock skew, clk_core registers, slow corner | reported | 1.025 ns (sign-off's figure) | runs/signoff.rst, fifth run |
-| port-register skew, clock slew | 2% of the period or 500 ps; 150 ps | 0.517 ns at the result port; 179 ps at 2 pins | runs/signoff.rst, fifth run |
-| Bessel macros' clock lead | about 0.5 ns | 0.30 to 0.64 ns | runs/route.rst |
-| scan chains | 4, lengths within 5% | 4 x 2,004 flops, 5 lockup latches | make check-final, fifth run |
-| hold buffers | under 8% of cell area | 0.90% (620 buffers) on the final database | make check-final, fifth run |
-| dac and result windows at 2 and 10 pF (R9) | within 2 ns | dac_data up to 2.032 ns ahead of dac_clk at the slow corner with 10 pF on the clock and 2 pF on the data; met otherwise | make check-final, fifth run |
-| slew, capacitance, fanout | Liberty's and the SDC's | 18 slew misses at the slow corner (a pad input at 2.03 ns, repair buffers), 4 to 6 capacitance misses, two Bessel A_ADDR pins at typical and fast; no fanout miss | runs/signoff.rst, fifth run |
-| DRC (kit deck, density) | clean | clean (drc 3 of 3), every deck with the extra rules and density; the kit's bond pad markers are noted, not counted (runs/signoff.rst, third run) | runs/signoff.rst, fifth run |
-| LVS | clean | clean (26 of 26) | runs/signoff.rst, fifth run |
-| antennas | none | none | runs/signoff.rst, fifth run |
-| static IR drop | 3% | 0.84% VDD (10.1 mV) | runs/signoff.rst, fifth run |
-| coverage of lines and branches | 90% | 98.8% of lines, 97.1% of branches | runs/signoff.rst, fifth run; also in CI |
+The sixth run is `make signoff NUM_CORES=8 FINISH_THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` in a fresh clone of commit 8396001 with an empty build folder. It stopped in the second routed repair (ODB-0368 on a launch buffer that is not to be touched), and was resumed in the same folder after `git pull` to commit 9260c38, which changes flow/eco_size.tcl only. Every stage before the second routed repair was kept, since the content of its inputs had not changed. A clean run of 9260c38 from an empty folder has not been made, so these figures are not yet shown to rebuild from it.
+
+| target | limit | measured (sixth run unless named) |
+|---|---|---|
+| fit cycles (longest fit) | 640 | 425 (bench workload) |
+| missed fits | 0 | 0 (bench workload) |
+| BIST cycles | 12,000 | 10,244; every macro and port B of each accumulator reported alone (runs/bist.rst) |
+| logic cells (FIT_MULTS = 3) | 57,000 planned, 96,000 ceiling | 56,237 (73,263 placed cells) |
+| die | 8.04 mm2 at most | 2,835 um square (8.037 mm2), L-shaped core in a 2,114.9 by 2,116.8 um box |
+| utilization over the L at placement start | 53% | 53.32% (make check-final) |
+| setup, func and bist, slow corner | 0 or better | -0.122 ns at 2 of 17,650 endpoints, 0.187 ns in all (fit engine sums); typical and fast met |
+| output budgets | 0 or better | irq -0.107 ns (func, bist, slow); spi_miso in shift +1.100 ns |
+| hold, every mode and corner | 0 or better | func and bist met (+0.032 ns at fast); shift -0.124 ns at fast and -0.096 ns at typical into the SPI request synchronizer |
+| port-register skew, clock slew | 500 ps; 150 ps at typical | 0.554 ns at the result port; 690 ps at 9 clock pins |
+| clock skew, clk_core registers | reported | 1.464 ns (sign-off's figure) |
+| dac and result windows at 2 and 10 pF (R9) | within 2 ns | -1.498 to +1.582 ns at slow, -0.954 to +0.736 ns at fast (make check-final) |
+| slew, capacitance, fanout | Liberty's and the SDC's | 3 slew misses at slow (repair cells), one capacitance miss (614 fF against 300 fF), no fanout miss |
+| DRC (kit deck, density), LVS, antennas | clean | clean, clean (223,991 instances), none |
+| static IR drop | 3% | 0.83% VDD (10.0 mV), 0.80% VSS (9.6 mV) (runs/ir.rst) |
+| power at the bench workload, typical | reported | 70.34 mW, of which macros 22.96 mW |
+| mutants; coverage of lines and branches | 85% and 70% in control; 90% | 26 of 30, 17 of 20; 99.1% and 97.6% |
+| scan | 4 chains within 5% | 2,017, 2,016, 2,016, 2,016 flops with 5 lockup latches; shift of 256 bits a chain passes on the final netlist |
+| hold buffers | under 8% of cell area | 1.38% (1,009 delay cells) |
+
+![IR drop](runs/satipo_ir.png)
 
 ## Status
 
 Closed:
 
 - The specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst), the reference model (model/) and the RTL of every unit at full size, with FIT_MULTS = 3 set from the first synthesis (runs/synthesis.rst).
-- The top-level testbench (tb/) with eight runs, including directed checks of the review cases R13 to R16, a result FIFO filled from the pins in the bist run (RES_DROP and IRQ_STATUS bit 3), the mutant check (26 of 30, 17 of 20 in control logic in the fifth run) and the coverage check (90% of lines and branches), all in CI. The same bench with RTL probes (tests/run_bench.sh, in CI) asserts the result FIFO's maximum fill and aims a host seed write at the cycle of a fit's. Unit benches for the fit engine, the datapath units and the host side.
+- The top-level testbench (tb/) with eight runs, including directed checks of the review cases R13 to R16, a result FIFO filled from the pins in the bist run (RES_DROP and IRQ_STATUS bit 3), and a BIST run that faults each macro and both ways of port B on each accumulator (runs/bist.rst). The mutant check (26 of 30, 17 of 20 in control logic) and the coverage check (90% of lines and branches) are in CI, as are RTL probes (tests/run_bench.sh) that assert the result FIFO's maximum fill and aim a host seed write at the cycle of a fit's. Unit benches for the fit engine, the datapath units and the host side.
 - Constraints for func, shift and bist (constraints/), with port budgets against the clock pins as sign-off holds them.
-- Floorplan, scan chains, clock tree, routing with antenna repair, the repair of the routed database, seal ring, fill and GDS, all from make (runs/placement.rst, runs/scan.rst, runs/route.rst, runs/signoff.rst).
-- The project's own checks, each seen to fail on a bad input (runs/checks.rst): floorplan, pads and chains (scripts/check_floorplan.tcl), scan shift (scripts/scan_shift.sh), four-state simulation after reset (tests/fourstate), hold buffers (scripts/check_hold_buffers.tcl), and the 2 ns port windows at 2 pF and 10 pF (scripts/check_port_windows.tcl).
+- Floorplan, scan chains, clock tree, routing with antenna repair, two repairs of the routed database (hold at the capturing pins, then sizing under the first one's extraction), seal ring, fill and GDS, all from make (runs/placement.rst, runs/scan.rst, runs/route.rst, runs/closure.rst).
+- The project's own checks, each seen to fail on a bad input (runs/checks.rst): floorplan, pads and chains (scripts/check_floorplan.tcl), scan shift (scripts/scan_shift.sh, also on the final database by `make scan-final`), four-state simulation after reset (tests/fourstate), hold buffers (scripts/check_hold_buffers.tcl), the 2 ns port windows at 2 pF and 10 pF (scripts/check_port_windows.tcl), the pad list (scripts/pad_list.py) and the drop map (flow/ir_picture.py).
+- Hand-off pieces built by `make signoff` in the sixth run: the views (`make views`), the timing reports (`make timing-report`, runs/timing.rst), the shift through the final database's chains (runs/scan.rst), the drop map (runs/satipo_ir.png, runs/ir.rst) and the BIST results (runs/bist.rst). The pad list in bond order (doc/pad_list.rst) and the integration manual (doc/integration.rst).
 
-- `make signoff NUM_CORES=12 FINISH_THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` from a clean checkout of commit 032a914 ran to its end: layout in 73 minutes, SIGNOFF OPEN after 2 h 32 min, make check-final after about 2 h 41 min (runs/signoff.rst, fifth run). It wrote runs/signoff.csv (the figures that the record check compares; generated by that command, not edited). make exits non-zero because make check-final fails on port_windows (R9), a listed row.
-- Hand-off: the pad list in bond order (doc/pad_list.rst, generated by `make pad-list` from the list that flow/pads.tcl places pads from, checked in CI), the integration manual (doc/integration.rst) and `make views` (runs in `make signoff`; first built by hand on the fifth run's database, not yet in a whole run).
-
-Open: see signoff/pending and runs/closure.rst. In the fifth run the largest misses are setup in demodulator lane 0 (-0.206 ns, 3 endpoints), irq's output budget (-0.101 ns), the result-port skew and Bessel clock slew, the electrical misses, and the dac window at mismatched loads (R9).
-
-After the fifth run, the solver's operand select was moved a cycle earlier in the RTL, the estimates' wire values were fitted to the fifth run's extraction (flow/wire_rc.tcl), buf_1 was kept out of setup and electrical repair, the demodulator channel was made 240 um tall, and the second routed repair sizes every cell kind (commits 2002ca8 and dcb20b4). A trial of that flow gave setup -0.224 ns at extraction before any routed repair, against -1.826 ns in the fifth run, but hold at the fast corner fell to -0.224 ns (the Bessel read registers against the fit engine's late gated branch), and the first routed repair's hold buffers then broke setup on the same paths (-2.475 ns after it, -1.441 ns after the second). Trials with the platform's wire values and with the fitted via resistance showed the same hold miss, so its cause lies in the RTL change, the channel or buf_1, which the next trial separates (runs/closure.rst). Commit e73010b adds the fixes of the electrical misses and of the dac window, tried through global route only. A clock tree attempt (gate cloning, result-port and irq branches) was worse at global route and is not in the flow. The flow as it stands on main has therefore not been run whole, and is not yet fit for a whole run.
+Open: the misses of the table above, each on signoff/pending with its figure and in runs/closure.rst with its cause. Commit 2a09403 (reverted on main, since its whole run could not finish before this record) clocks irq through a chain of its own, delays the starved gated branches and splits long clock nets; it is the next run's starting point, together with a hold repair of the routed database under the shift constraints. Release 1.0 is not made, because no clean `make signoff` has yet given these figures from an empty build folder.
 
 ## Tools
 
@@ -71,7 +68,7 @@ One check of the command cannot serve this design: routing top_layer counts the 
 |---|---|
 | `.ci/run` | the CI: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the unit benches and the four-state simulation with its self-test, beside the flow through global placement (`make ci-place`), then `signoff run --early` on the placed database |
-| `make signoff` | every result from a clean checkout: synthesis to GDS, the hand-off views, the whole `signoff run`, then `make check-final`, `make timing-report`, `make scan-final` and `make ir-picture`, each of which runs whatever the others gave and fails the target when it fails; with `SIGNOFF_FLAGS=--record` the sign-off writes runs/signoff.csv when no miss lies outside signoff/pending; the second routed repair (flow/eco_size.tcl) runs before the GDS by default, and `ECO_SIZE=0` leaves it out |
+| `make signoff` | every result from a clean checkout: synthesis to GDS, the hand-off views, the whole `signoff run`, then `make check-final`, `make timing-report`, `make scan-final` and `make ir-picture`, each of which runs whatever the others gave and fails the target when it fails; with `SIGNOFF_FLAGS=--record` the sign-off writes its figures to runs/signoff.csv, whatever its verdict; the second routed repair (flow/eco_size.tcl) runs before the GDS by default, and `ECO_SIZE=0` leaves it out |
 | `make check-final` | the project's checks on the final database, with their self-tests |
 | `make views` | the hand-off views in build/views/ from the final database: GDS with seal ring and fill, LEF abstract, netlists with and without supplies, Liberty models of the func mode and SPEF at the slow, typical and fast corners, and the SDC of each mode |
 | `make timing-report` | setup and hold of each mode at the slow and fast corners on the final database with its extraction, with the worst paths and the port budgets, in build/reports/timing/ (summary.txt) |
