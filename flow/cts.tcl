@@ -17,6 +17,37 @@ proc remove_unloaded_tree_net { net } {
   }
 }
 
+# worst setup slack at the slow corner into a branch's registers and from them to registers outside it
+proc branch_slacks { clock_pins } {
+  set names {}
+  set instances {}
+  set data_pins {}
+  foreach pin $clock_pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    dict set names [string map {\\ ""} $name] 1
+    lappend instances [sta::find_instance $name]
+    set data_pin [sta::find_pin $name/D]
+    if {$data_pin != "" && $data_pin != "NULL"} {
+      lappend data_pins $data_pin
+    }
+  }
+  set in ""
+  set paths [find_timing_paths -to $data_pins -path_delay max -corner slow]
+  if {[llength $paths] > 0} {
+    set in [get_property [lindex $paths 0] slack]
+  }
+  set out ""
+  foreach path [find_timing_paths -from $instances -path_delay max -corner slow -group_path_count 200 \
+                  -endpoint_path_count 1] {
+    set end [string map {\\ ""} [get_full_name [get_property $path endpoint]]]
+    if {![dict exists $names [string range $end 0 [expr {[string last / $end] - 1}]]]} {
+      set out [get_property $path slack]
+      break
+    }
+  }
+  return [list $in $out]
+}
+
 # the repair can restart from the built tree
 if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
   load_stage $build_dir/4_cts_tree.odb
@@ -236,9 +267,11 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
     }
   }
 
-  # early gates
-  # A gate whose registers stay early with every tap in reach gets buffers in front of its clock pin. The fit
-  # engine's seven sum gates came out 0.43 ns early, which their accumulators' carry chains paid in setup.
+  # early and starved gates
+  # A gate whose registers stay early with every tap in reach gets sg13g2_buf_2 stages in front of its clock pin.
+  # So does a gate whose registers' inputs fail setup while their outputs have a nanosecond more to spare, up to
+  # 0.5 ns past the mean: the fit engine's seven sum gates came out 0.43 ns early, and their accumulators' adders,
+  # which start at the lanes' registers, were the worst paths after the solver's select moved.
   estimate_parasitics -placement
   set all_mean [mean [dict values [register_arrivals slow]]]
   set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -250,14 +283,20 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
     set clock_pin [$gate findITerm CLK]
     lassign [$gate getLocation] gate_x gate_y
     set added 0
-    for {set round 0} {$round <= 6} {incr round} {
+    for {set round 0} {$round <= 8} {incr round} {
       set arrivals {}
       foreach pin $registers {
         lappend arrivals [clock_arrival $pin slow]
       }
       set late [expr {[mean $arrivals] - $all_mean}]
-      if {$late > -0.15 || $round == 6} {
+      if {$round == 8} {
         break
+      }
+      if {$late > -0.15} {
+        lassign [branch_slacks $registers] in out
+        if {$late >= 0.5 || $in == "" || $out == "" || $in >= 0.0 || $out < $in + 1.0} {
+          break
+        }
       }
       set net [odb::dbNet_create $block [$gate getName]_delay_$added]
       $net setSigType CLOCK
@@ -273,7 +312,9 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
       worst_slack -max
     }
     if {$added > 0} {
-      puts [format "gate %s: %d buffers in front, registers %.3f ns from the mean" [$gate getName] $added $late]
+      lassign [branch_slacks $registers] in out
+      puts [format "gate %s: %d buffers in front, registers %.3f ns from the mean, setup %s ns in and %s ns out" \
+        [$gate getName] $added $late $in $out]
     }
   }
   estimate_parasitics -placement
@@ -401,9 +442,11 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
 
   # outputs against the clock pin
   # irq must settle within the period of the clk_core pin, and its pad takes 4.7 ns into 10 pF at the slow corner,
-  # so its register takes its clock from the earliest free tree net in reach, on a leaf buffer of its own. Its
-  # inputs, a few status and mask bits, then get that much less time.
+  # so its register is clocked from the earliest free net of the tree through a chain of its own, a buffer every
+  # 400 um at most. A leaf wire of 800 um to a tap near the register read 0.5 ns later extracted than estimated.
+  # The register's inputs, a few status and mask bits, then get that much less time.
   set forwarded [forwarded_ports]
+  set chain_master [[ord::get_db] findMaster sg13g2_buf_8]
   foreach port [all_outputs] {
     set port_name [get_full_name $port]
     if {[dict exists $forwarded $port_name]} {
@@ -418,7 +461,6 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
     if {[lsearch -exact $tree_nets $old_net] < 0} {
       continue
     }
-    lassign [$register getLocation] x y
     set best ""
     foreach candidate $tree_nets {
       set driver [$candidate getFirstOutput]
@@ -426,35 +468,39 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
           || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
         continue
       }
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-      if {abs($driver_x - $x) + abs($driver_y - $y) > 800 * $dbu} {
-        continue
-      }
       set arrival [clock_arrival [[$driver getInst] getName]/X slow]
       if {$arrival != "" && ($best == "" || $arrival < $best_arrival)} {
         set best $candidate
         set best_arrival $arrival
+        lassign [[$driver getInst] getLocation] tap_x tap_y
       }
     }
     if {$best == ""} {
-      puts "early output $port_name: no free tree net within 800 um, left on [$old_net getName]"
+      puts "early output $port_name: no free tree net, left on [$old_net getName]"
       continue
     }
     set before [clock_arrival [$register getName]/CLK slow]
-    set net [odb::dbNet_create $block ${port_name}_clock_leaf]
-    $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $buffer_master ${port_name}_clock_leaf_buffer]
-    [$buffer findITerm X] connect $net
-    [$buffer findITerm A] connect $best
+    lassign [$register getLocation] x y
+    set stages [expr {max(1, int(ceil((abs($x - $tap_x) + abs($y - $tap_y)) / (400.0 * $dbu))))}]
+    set from $best
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set net [odb::dbNet_create $block ${port_name}_clock_chain_$stage]
+      $net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $chain_master ${port_name}_clock_chain_${stage}_buffer]
+      [$buffer findITerm A] connect $from
+      [$buffer findITerm X] connect $net
+      $buffer setLocation [expr {round($tap_x + ($x - $tap_x) * $stage / double($stages))}] \
+        [expr {round($tap_y + ($y - $tap_y) * $stage / double($stages))}]
+      $buffer setPlacementStatus PLACED
+      set from $net
+    }
     $clock_pin disconnect
-    $clock_pin connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    $clock_pin connect $from
     remove_unloaded_tree_net $old_net
     estimate_parasitics -placement
     worst_slack -max
-    puts [format "early output %s: register %s from %.3f to %.3f ns, tap %s at %.3f ns" $port_name \
-      [$register getName] $before [clock_arrival [$register getName]/CLK slow] [$best getName] $best_arrival]
+    puts [format "early output %s: register %s from %.3f to %.3f ns, tap %s at %.3f ns, %d buffers" $port_name \
+      [$register getName] $before [clock_arrival [$register getName]/CLK slow] [$best getName] $best_arrival $stages]
   }
 
   # bessel branch
@@ -528,6 +574,54 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
       set branch_delay [expr {$arrival - $best_arrival}]
     }
   }
+
+  # clock slew
+  # The tap searches above hang gates, leaves and macro branches on tree nets up to 800 um away, and those wires
+  # slow the edge at every sink of the net (0.64 ns at typical on a Bessel read register at global route). A clock
+  # net with a sink over 0.18 ns at the slow corner gets a buffer that takes its sinks farther than 100 um from the
+  # driver, placed at their centre.
+  estimate_parasitics -placement
+  worst_slack -max
+  set split 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] != "CLOCK" || $driver == "NULL" || [[[$driver getInst] getMaster] isPad]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set worst 0.0
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin == "" || $pin == "NULL"} {
+        continue
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 100 * $dbu} {
+        lappend far $pin
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {$worst <= 0.18 || [llength $far] == 0} {
+      continue
+    }
+    set count [llength $far]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far \
+      -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
+      -buffer_name clock_split_$split -net_name clock_split_net_$split
+    puts [format "clock slew: %s split, %d of its sinks moved, worst %.3f ns" [$net getName] $count $worst]
+    incr split
+  }
+  estimate_parasitics -placement
+  worst_slack -max
+
   detailed_placement
   global_connect
   estimate_parasitics -placement
