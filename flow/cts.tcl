@@ -379,6 +379,7 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
     set leaf_delay 0.25
     set tap ""
     set kept ""
+    set early_tap ""
     for {set round 0} {$round < 3} {incr round} {
       set best ""
       foreach candidate $tree_nets {
@@ -423,6 +424,9 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
       if {$kept == "" || abs($arrival - $all_mean) < [lindex $kept 1]} {
         set kept [list $tap [expr {abs($arrival - $all_mean)}]]
       }
+      if {$arrival < $all_mean && ($early_tap == "" || $arrival > [lindex $early_tap 1])} {
+        set early_tap [list $tap $arrival]
+      }
       puts [format "forwarded %s: %d registers on %d leaves, tap %s at %.3f ns, registers %.3f to %.3f ns, mean of all %.3f ns" \
         $clock [llength $order] $leaf_count [$tap getName] $best_arrival \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $all_mean]
@@ -431,12 +435,59 @@ if {[info exists ::env(CTS_FROM)] && $::env(CTS_FROM) == "4_cts_tree"} {
       }
       set leaf_delay [expr {$arrival - $best_arrival}]
     }
+    # a group left late goes back to the latest tap that put it early, and gets delay stages below
+    if {[lindex $kept 1] >= 0.08 && $early_tap != "" && [lindex $early_tap 0] != [lindex $kept 0]} {
+      set kept [list [lindex $early_tap 0] [expr {$all_mean - [lindex $early_tap 1]}]]
+    }
     if {[lindex $kept 0] != $tap} {
       foreach leaf $leaves {
         [$leaf findITerm A] disconnect
         [$leaf findITerm A] connect [lindex $kept 0]
       }
       puts "forwarded $clock: back on [[lindex $kept 0] getName]"
+    }
+
+    # delay stages in front of early leaves
+    # The taps in reach step by 0.3 ns or more, so the registers can stay that far from the mean (res_clk's
+    # 0.31 to 0.39 ns early and dac_clk's 0.25 ns late in the tree of 2a09403), and the sixth run read the result
+    # port's registers 0.55 ns early at sign-off. An early group gets sg13g2_buf_4 stages between its tap and its
+    # leaves, which delay clock and data leaves alike. (A buf_2 stage gave its two leaves a slew of 0.32 ns.)
+    estimate_parasitics -placement
+    worst_slack -max
+    set stages 0
+    while {1} {
+      set arrivals {}
+      foreach member $order {
+        lappend arrivals [clock_arrival [[lindex $member 1] getName]/CLK slow]
+      }
+      set early [expr {$all_mean - [mean $arrivals]}]
+      if {$early < 0.08 || $stages == 8} {
+        break
+      }
+      set from [[[lindex $leaves 0] findITerm A] getNet]
+      set net [odb::dbNet_create $block ${clock}_leaf_delay_$stages]
+      $net setSigType CLOCK
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${clock}_leaf_delay_${stages}_buffer]
+      [$buffer findITerm A] connect $from
+      [$buffer findITerm X] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach leaf $leaves {
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $net
+        lassign [$leaf getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $leaves]}] [expr {$sum_y / [llength $leaves]}]
+      $buffer setPlacementStatus PLACED
+      incr stages
+      estimate_parasitics -placement
+      worst_slack -max
+    }
+    if {$stages > 0} {
+      puts [format "forwarded %s: %d delay stages in front of the leaves, registers %.3f ns from the mean" \
+        $clock $stages [expr {-$early}]]
     }
   }
 

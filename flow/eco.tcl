@@ -86,6 +86,7 @@ puts "eco: $buffered drivers buffered for slew or capacitance"
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
 repair_hold_at_endpoints 0.05 0.1
+repair_test_hold_at_endpoints 0.05 0.1
 detailed_placement
 check_placement -verbose
 stage_time repair $start

@@ -37,7 +37,7 @@ proc hold_endpoints { hold_margin } {
   return $pins
 }
 
-proc repair_hold_at_endpoints { hold_margin setup_margin {rounds 3} } {
+proc repair_hold_at_endpoints { hold_margin setup_margin {rounds 3} {only ""} } {
   global hold_cells
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set added 0
@@ -50,7 +50,7 @@ proc repair_hold_at_endpoints { hold_margin setup_margin {rounds 3} } {
     }
     set inserted 0
     dict for {name slack} $endpoints {
-      if {[dict exists $refused $name]} {
+      if {[dict exists $refused $name] || ($only != "" && ![dict exists $only $name])} {
         continue
       }
       set pin [get_pins $name]
@@ -100,5 +100,53 @@ proc repair_hold_at_endpoints { hold_margin setup_margin {rounds 3} } {
   dict for {name reason} $refused {
     puts "eco hold: left $name at hold slack [min_slack_at [get_pins $name]] ns ($reason)"
   }
+  return $added
+}
+
+# hold of the test-mode paths
+# The flow's SDC is the func mode's, with test_mode and scan_en held at 0. In test mode the SPI and ADC registers
+# are clocked from clk_core, and their crossings into the core become paths of one clock: the sixth run met hold
+# in func and missed it in shift by 0.124 ns at u_spi_slave's request synchronizer. Here test_mode is held at 1
+# and scan_en is left free, which times those crossings and the scan shift paths as the shift mode does, and each
+# register-to-register input that misses hold gets a delay cell as above. Setup in test mode is not judged here
+# (the func SDC's clocks and port delays do not fit it), so a pin takes a cell only if its func setup slack at
+# the slow corner is at least 2 ns above the setup margin, more than the largest delay cell adds, or if func
+# does not time it at all.
+proc repair_test_hold_at_endpoints { hold_margin setup_margin } {
+  set_case_analysis 1 [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    if {[get_property $pin is_port] || [get_property $start is_port]} {
+      continue
+    }
+    lappend endpoints [get_full_name $pin]
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set allowed {}
+  foreach name $endpoints {
+    set setup [max_slack_at [get_pins $name]]
+    if {$setup == "" || $setup >= $setup_margin + 2.0} {
+      dict set allowed $name 1
+    } else {
+      puts "eco test hold: $name left, func setup slack $setup ns"
+    }
+  }
+  puts "eco test hold: [llength $endpoints] pins below a hold slack of $hold_margin ns in test mode, [dict size $allowed] with func setup to spare"
+  if {[dict size $allowed] == 0} {
+    return 0
+  }
+  set_case_analysis 1 [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
+  set added [repair_hold_at_endpoints $hold_margin -1e30 3 $allowed]
+  puts [format "eco test hold: %d delay cells, test-mode hold %.3f ns at fast" $added [worst_slack -min -corner fast]]
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "eco test hold: func setup %.3f ns at slow, hold %.3f ns at fast" \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
   return $added
 }

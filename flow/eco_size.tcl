@@ -184,13 +184,11 @@ proc upsize_overloaded_drivers { report } {
       continue
     }
     replace_cell $inst [lindex [get_lib_cells */$ref] 0]
-    if {[llength $sizes] > 0} {
-      puts "electrical: $name ($ref) left as it is"
-      continue
-    }
 
-    # A cell without a larger size gets a buffer beside it, which takes over the routed net. Timing sees the
-    # change only after the next extraction, because the net's extracted load stays on the cell's own pin.
+    # A cell without a larger size, or whose larger sizes do not clear the net, gets a buffer beside it, which
+    # takes over the routed net. Timing sees the change only after the next extraction, because the net's
+    # extracted load stays on the cell's own pin. The sixth run left u_bessel_ram_0.lane_q[1] (sg13g2_sdfrbpq_1,
+    # 614 fF on a 570 um route to a buf_16) as it was, and with it a slew of 3.99 ns at its loads.
     lassign [[sta::sta_to_db_inst $inst] getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_size_drive_$buffered -net_name eco_size_drive_net_$buffered
@@ -211,6 +209,7 @@ upsize_overloaded_drivers $build_dir/reports/6_eco2_electrical_before.rpt
 # The first repair's drive buffers take over routed nets whose delay had kept some scan and register inputs
 # clear of hold, which only its extraction shows.
 repair_hold_at_endpoints 0.03 0.1
+repair_test_hold_at_endpoints 0.03 0.1
 report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/6_eco2_electrical_after.rpt
 report_worst_slack -max -digits 3
 report_tns -digits 3
