@@ -8,8 +8,8 @@ channel on a byte-wide result port. A host loads the Bessel table, starts the me
 SPI. The chip is one flat level, ``satipo``, in IHP SG13G2, with nine SRAM macros in a ring of 72 pads and a core
 clock of 120 MHz.
 
-The design is not signed off. The sixth full sign-off run ended in SIGNOFF FAIL, and its misses are listed under
-Open items (Sign-off record in runs/, sixth full run).
+The design is not signed off. The seventh full sign-off run, whose figures Release 1.0 gives, ended in SIGNOFF
+FAIL, and its misses are listed under Open items (Sign-off record in runs/, seventh full run).
 
 Package and bond
 ----------------
@@ -20,7 +20,7 @@ the die. The bond order is the list that the floorplan places the pads from, and
 every lead with its pad instance, pad cell, signal or supply, direction and drive. It is generated from the same
 list and the pad ring by ``make pad-list``, and ``make pad-list-check`` fails when it is out of date.
 
-The die is 2,835 um square (die area 8.037 mm2 in the sign-off figures of the sixth full run). Of the 88 leads, 52
+The die is 2,835 um square (die area 8.037 mm2 in the sign-off figures of the seventh full run). Of the 88 leads, 52
 carry signal pads, 12 core supply pads and 8 I/O supply pads. Leads 59 to 74 face the notch in the north-east
 corner of the core, which is kept for the analog front end of a later revision. Their pad sites hold only I/O
 filler, and the leads must be left unconnected on the board. Every signal pad is a 3.3 V pad of the kit's I/O
@@ -63,16 +63,16 @@ The sign-off corners are 1.08 V at 125 C, 1.20 V at 25 C and 1.32 V at -40 C on 
      - Run
    * - static IR drop, VDD
      - 3%
-     - 0.83% (10.0 mV)
-     - Sign-off record, sixth full run
+     - 0.84% (10.1 mV)
+     - Sign-off record, seventh full run
    * - static IR drop, VSS
      - 3%
      - 0.80% (9.6 mV)
-     - Sign-off record, sixth full run
+     - Sign-off record, seventh full run
    * - power at the bench workload
      - none
-     - 70.3 mW
-     - Sign-off record, sixth full run
+     - 71.5 mW
+     - Sign-off record, seventh full run
 
 Board timing
 ------------
@@ -80,7 +80,7 @@ Board timing
 Every output drives up to 10 pF. The windows of the ADC bus, of the DAC and result data around their forwarded
 clocks, of the SPI pins and of rst_n and sync are given in the Satipo-DFMI interface, section Board timing, and are
 not repeated here. The DAC and result windows were checked at 2 pF and 10 pF on clock and data in every
-combination, and all are within 2 ns (make check-final in the sixth full run).
+combination, and all are within 2 ns (make check-final in the seventh full run).
 
 Clocks
 ------
@@ -282,11 +282,11 @@ all clear (reference model, record format).
    * - longest fit, core cycles from the job start to the record
      - 640
      - 425
-     - bench workload, sixth full sign-off run
+     - bench workload, seventh full sign-off run
    * - complete banks without a valid record in their period
      - 0
      - 0
-     - bench workload, sixth full sign-off run
+     - bench workload, seventh full sign-off run
 
 Memory BIST
 -----------
@@ -333,7 +333,7 @@ is as follows.
 
 The specification bounds a run at about 10,890 cycles against the limit of 12,000 (Satipo-DFMI specification,
 section Memory BIST). The bench's bist run measured 10,244 cycles (85.4 us) on the RTL and on the final netlist in
-the sixth full run. That run also corrupts a read in each macro in turn, and puts a stuck data bit and then a stuck
+the seventh full run. That run also corrupts a read in each macro in turn, and puts a stuck data bit and then a stuck
 address bit on port B of each accumulator in turn, and expects each fail against that macro alone (BIST record in
 runs/).
 
@@ -428,7 +428,7 @@ captures on the falling edge of clk_core, since it runs on the falling edge of t
      - 1
      - ADC, core
 
-The flop counts of the table are those of the third full run; in the sixth full run the final database holds 2,017,
+The flop counts of the table are those of the third full run; in the seventh full run the final database holds 2,017,
 2,016, 2,016 and 2,016 flops with 5 lockup latches (make check-final). The latches per chain and the order of the trees are those of the placed database (Scan record in
 runs/, section Chain order), which held 2,001 flops a chain. A lockup latch (sg13g2_dllrq_1) stands at every change
 of clock tree. Its GATE_N is on the clock of the flop before it, so it is transparent while that clock is low and
@@ -444,14 +444,14 @@ write them, so their content is lost. After a scan test the chip must be reset a
      - Value
      - Run
    * - setup in shift mode, slow, typical and fast corners
-     - +1.100 ns at slow (spi_miso budget); typical and fast met
-     - Sign-off record, sixth full run
+     - +0.562 ns at slow (spi_miso budget); typical and fast met
+     - Sign-off record, seventh full run
    * - hold in shift mode
-     - -0.124 ns at fast and -0.096 ns at typical into the SPI request synchronizer (see Open items)
-     - Sign-off record, sixth full run
+     - -0.002 ns at fast at one scan data input of the fit engine (see Open items); typical and slow met
+     - Sign-off record, seventh full run
    * - shift simulation of the four chains
      - PASS, 256 bits a chain after 2,017, 2,016, 2,016 and 2,016 cycles
-     - Scan record, final database of the sixth full run
+     - Scan record, final database of the seventh full run
 
 No capture cycle was simulated and no ATPG was run
 (Scan record in runs/, section Not checked).
@@ -510,7 +510,8 @@ Hand-off views
 Open items
 ----------
 
-Each miss on the sign-off's pending list is given below with its figure from the sixth full run.
+Each miss on the sign-off's pending list is given below with its figure from the seventh full run. Setup, the
+output budgets, recovery, the port-register skew and slew are met in that run.
 
 .. list-table::
    :header-rows: 1
@@ -519,38 +520,23 @@ Each miss on the sign-off's pending list is given below with its figure from the
    * - Item
      - Figure
      - Meaning for the integrator
-   * - setup
-     - -0.122 ns in func and bist at the slow corner, 2 endpoints, 0.187 ns in all, into the fit engine's sum
-       accumulators
-     - 120 MHz is not closed at 1.08 V and 125 C by that margin, where the fit results are not guaranteed. The
-       typical and fast corners meet it
-   * - output budget of irq
-     - -0.107 ns in func and bist at the slow corner against the clk_core pin
-     - irq settles up to 0.11 ns after its budget, which a host that synchronizes irq does not see
-   * - hold in shift mode
-     - -0.124 ns at fast and -0.096 ns at typical, into the SPI request synchronizer, which test mode makes
-       synchronous
-     - scan capture can take a wrong value in that synchronizer, so its scan patterns must mask it. Functional
-       operation is not affected, since there the path is a clock-domain crossing
+   * - hold
+     - -0.002 ns at the fast corner in func, bist and shift, at one scan data input (u_fit_engine.g_entry[3].word_2[5]
+       from g_entry[2].word_0[5]); met at typical (+0.051 ns) and slow (+0.062 ns)
+     - in shift, that flop of the fit engine's entry store can take the next bit one cycle early at low temperature
+       and high supply, which a scan pattern through it must mask. In func and bist the scan enable is low and the
+       scan data input is not selected, so operation is not affected
    * - electrical
-     - 3 slew misses at slow (up to 3.99 ns against 2.51 ns on repair cells) and one capacitance miss at every
-       corner (614 fF against 300 fF at slow, a Bessel read register)
-     - the delays at these pins lie beyond the Liberty tables, so their timing is less certain than the slack
-       figures show
-   * - port skew
-     - 0.554 ns against 0.5 ns at the result port registers in func and bist at slow
-     - the result port's own window check is the one that bears on the board (port windows below)
+     - one capacitance miss at slow and typical, u_accum_ram_1.rd_data[22]/Q, 342.7 fF against 300 fF
+     - the delay at that pin lies beyond its Liberty table, so its timing is less certain than the slack figures show
    * - clock slew
-     - 690 ps against 150 ps at 9 clock pins at typical, the worst a Bessel read register
-     - none at the pins, since the slack figures include it, but the register's timing lies beyond its tables
+     - 353 ps against 150 ps at typical at 4 clock pins, the worst u_bessel_ram_1.read_pend, on a clock net whose sinks lie up to 430 um apart
+     - none at the pins, since the slack figures include it, but those pins' timing lies beyond their tables
    * - routing top layer
      - a fault of the sign-off check, which counts the bond pads on TopMetal2 as signal wiring. No signal wire runs
        above Metal5
      - none, the wiring above Metal5 is the power grid and the bond pads
-   * - port windows
-     - met in the sixth full run: -1.498 to +1.582 ns at slow and -0.954 to +0.736 ns at fast over the four
-       load cases (make check-final), and no longer on the pending list
-     - none
    * - clock tree
-     - 1.219 ns of skew among the clk_core registers at slow after the tree, 1.464 ns at sign-off
+     - 2.175 ns of skew among the clk_core registers at slow after the tree, 2.493 ns at sign-off, of which irq's
+       register, clocked early on purpose for its output budget, is the earliest
      - none at the pins, since the slack figures include it

@@ -14,6 +14,15 @@ register holds exactly the bit of the macro at fault, so a fail reported against
 a bench failure. BIST_CYCLES must also agree with the cycles seen at the pins, and a corrupted run must take the
 clean run's cycles within 2.
 
+Seventh run (Release 1.0)
+-------------------------
+
+The seventh run's sign-off ran the same nine runs: the bist run on the RTL (bench) and on the synthesized and the
+final netlist (gatesim, four start states each). All nine passed, and each printed the same 19 BIST_RESULT lines,
+which are identical (compared with diff) to the sixth run's lines listed below: 10,244 cycles for the clean run and
+for each of the 17 fault runs, 10,414 in mid-traffic, each read corruption reported against its own macro alone and
+each port B fault against its own accumulator alone.
+
 Sixth run
 ---------
 

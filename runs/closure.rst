@@ -384,3 +384,105 @@ at 0.748 ns). A trial to global route gave setup -0.123 ns after the tree and -0
 route without the chain and the split; a whole run with all three reached global route at -0.224 ns (TNS -0.5 ns),
 hold +0.020 ns at fast, and was stopped there, since it could not finish before the release. It is reverted on main
 and stays in the history for the next run.
+
+Shift hold, port skew and electrical leftovers
+----------------------------------------------
+
+The run of 2a09403 that was stopped in the first routed repair got to its extraction first: at 6_final it read
+-0.450 ns at slow (TNS -12.8 ns), now on u_mod_sequencer's sync synchronizer into the skid registers, and the
+first routed repair's setup pass took that to +0.001 ns with ten cells sized up, before the run was stopped in
+detailed routing. The changes of 2a09403 are back on main, together with three fixes for the sixth run's other
+misses, each tried alone on a database of an earlier run before the seventh run started.
+
+Shift hold. The routed repairs time hold under the func constraints, where test_mode and scan_en are held at 0, so
+they cannot see the SPI and ADC crossings that test mode makes synchronous, nor the scan shift paths. Holding
+test_mode at 1 in the same session gave the miss that sign-off reported in shift (-0.13 ns at fast into
+u_request_sync.stage[2], against -0.124 ns at sign-off). flow/eco_hold.tcl now runs a second pass with test_mode at
+1 and scan_en free, and puts a delay cell at each register input that misses there, if its func setup slack is 2 ns
+above the margin or func does not time it. On the sixth run's 6_eco, from flow/eco_size.tcl:
+
+.. code-block:: text
+
+   eco test hold: 7 pins below a hold slack of 0.03 ns in test mode, 7 with func setup to spare
+   eco test hold: 7 delay cells, test-mode hold 0.032 ns at fast
+   eco test hold: func setup -0.135 ns at slow, hold 0.032 ns at fast
+
+Func setup was -0.135 ns before the pass too.
+
+Port skew. The forwarded interfaces' leaves are tapped to the mean of all registers, but the taps in reach step by
+0.3 ns or more: in the tree of 2a09403, res_clk's group stayed 0.31 to 0.39 ns early and dac_clk's 0.25 ns late at
+the estimate, and the sixth run read the result port's registers 0.554 ns off the mean at sign-off. A group now goes
+to the latest tap that leaves it early, and gets sg13g2_buf_4 stages between tap and leaves until it is within
+0.08 ns of the mean (a buf_2 stage gave its leaves 0.32 ns of slew). The tree alone (STOP_AFTER_TREE=1) on the
+placement of 2a09403:
+
+.. code-block:: text
+
+   forwarded dac_clk: back on clknet_6_0__leaf_clk_core_core_regs
+   forwarded dac_clk: 1 delay stages in front of the leaves, registers 0.051 ns from the mean
+   forwarded res_clk: back on clknet_5_9_0_clk_core_core_regs
+   forwarded res_clk: 1 delay stages in front of the leaves, registers -0.080 ns from the mean
+
+Electrical. The sixth run's three slew misses and its capacitance miss are one net: u_bessel_ram_0.lane_q[1], an
+sg13g2_sdfrbpq_1 whose route runs 570 um to a buf_16 and a hold delay cell. The second routed repair found no
+larger size that cleared it and left it as it was. A driver in that case now gets a buffer beside it, as a driver
+with no larger size did. On the sixth run's 6_eco the net was buffered, and the stage routed clean (0 antenna
+violations, 99 nets routed again).
+
+Seventh run: what the fixes gave, and what is left
+--------------------------------------------------
+
+The seventh whole run (make signoff of d6a948b, runs/signoff.rst) has the changes of 2a09403 and the three fixes
+above. Setup met at +0.011 ns, irq at +0.952 ns, the port-register skew at 0.399 ns, slew everywhere, and the
+shift-mode hold miss of the sixth run is gone. The tool's own lines:
+
+.. code-block:: text
+
+   early output irq: register u_core.u_reg_file.irq$_DFF_PN0_ from 3.556 to 2.120 ns, tap net26272 at 1.108 ns, 5 buffers
+   forwarded res_clk: 1 delay stages in front of the leaves, registers -0.080 ns from the mean
+   eco test hold: 23 pins below a hold slack of 0.05 ns in test mode, 23 with func setup to spare
+   eco test hold: 24 delay cells, test-mode hold 0.050 ns at fast
+   upsize round 4: 29 cells on failing paths, 1 upsized, wns -2.307 tns -27.817
+   eco: 16 of 22 overloaded drivers upsized, 6 buffered
+   timing 6_eco2 func slow (extracted): setup 0.011 ns, tns 0.0 ns, hold 0.062 ns, hold tns 0.0 ns
+   timing 6_eco2 func fast (extracted): setup 4.409 ns, tns 0.0 ns, hold -0.002 ns, hold tns -0.0 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss at sign-off
+     - Sixth run
+     - Seventh run
+   * - setup, func and bist, slow
+     - -0.122 ns
+     - +0.011 ns
+   * - irq output budget
+     - -0.107 ns
+     - +0.952 ns
+   * - hold, fast
+     - -0.124 ns (shift)
+     - -0.002 ns (one scan data input, every mode)
+   * - port skew
+     - 0.554 ns
+     - 0.399 ns
+   * - clock slew, typical
+     - 690 ps, 9 pins
+     - 353 ps, 4 pins
+   * - electrical
+     - 3 slew, 1 capacitance
+     - 1 capacitance (342.7 fF)
+
+What is left and its cause:
+
+- Hold, -2 ps at u_fit_engine.g_entry[3].word_2[5]/SCD. The second routed repair buffers and upsizes drivers whose
+  effect only the next extraction shows; its hold pass ran before that, at +0.03 ns margin under 6_eco's
+  extraction. The capacitance miss of u_accum_ram_1.rd_data[22] came the same way: it was under its limit under
+  6_eco's extraction.
+- Clock slew, 353 ps at typical. The slew split of flow/cts.tcl puts one buffer at the centre of a net's far sinks,
+  and on clknet_6_46 those sinks (u_bessel_ram_1.read_pend and leaf buffers) lie up to 430 um apart, so the split
+  buffer still drives a long net. The next step is one buffer for each group of far sinks that lie close together.
+- Clock skew, 2.175 ns after the tree (own row clock_tree): irq's register is clocked early on purpose, and the
+  delayed sum branches are the latest.
+
+The next step for the first two is a third pass of the second routed repair on its own extracted database, as a
+scripted stage before the GDS.

@@ -7,6 +7,22 @@ statically on the final database, with the rail's six pad pin shapes on TopMetal
 and IOVSS feed no logic cell or macro, so they are not analysed. The specification's limit is 3% of 1.2 V on each
 rail.
 
+Seventh run (Release 1.0)
+-------------------------
+
+.. code-block:: text
+
+   ir drop/VDD | 0.84317 % (at most 3), 10.1 mV at clkbuf_6_8__f_clk_core_core_regs (1447.44, 914.252)
+   ir drop/VSS | 0.80317 % (at most 3), 9.64 mV at clkbuf_4_13_0_clk_core_core_regs (1408.76, 911.282)
+   ir VDD: worst drop 10.12 mV (0.84% of 1.2 V) at (1447.4, 914.3) um on clkbuf_6_8__f_clk_core_core_regs, mean drop 6.84 mV over 223735 nodes
+   ir VSS: worst drop 9.64 mV (0.80% of 1.2 V) at (1408.8, 911.3) um on clkbuf_4_13_0_clk_core_core_regs, mean drop 5.93 mV over 223726 nodes
+
+The load is the seventh run's power at typical on the bench workload, 71.49 mW (macros 22.96 mW, clock 16.21 mW,
+pads 5.75 mW), with 100% of 244,781 pins annotated. Both worst points lie in the middle of the core's south half, at
+clock buffers of the register tree. runs/satipo_ir.png is drawn by make ir-picture from that run. The figures rest
+on the SRAMs' typical-only Liberty and their abstracts' power pins, so they are estimates. The sections below are
+the earlier runs'.
+
 Sixth run
 ---------
 

@@ -49,3 +49,8 @@ sixth run (8396001 resumed at 9260c38): 6_final extracted,3,extraction,-0.408,-4
 sixth run (8396001 resumed at 9260c38): 6_eco extracted,3,routed repair,-0.530,-5.8,-,-,-,-0.032,-,-,-
 sixth run (8396001 resumed at 9260c38): 6_eco2 extracted,3,routed repair,-0.122,-0.3,-,-,-,+0.032,-,-,-
 sixth run (make signoff --record at 8396001; resumed at 9260c38),3,sign-off,-0.122,-0.3,+1.100,-0.122,-0.3,-0.124,-,0,1198342
+seventh run (make signoff --record at d6a948b): 5_grt,3,global route,-0.224,-0.3,-,-,-,+0.004,-,-,-
+seventh run (make signoff --record at d6a948b): 6_final extracted,3,extraction,-1.099,-71.0,-,-,-,-0.274,-,-,-
+seventh run (make signoff --record at d6a948b): 6_eco extracted,3,routed repair,-7.418,-152.8,-,-,-,-0.240,-,-,-
+seventh run (make signoff --record at d6a948b): 6_eco2 extracted,3,routed repair,+0.011,0.0,-,-,-,-0.002,-,-,-
+seventh run (make signoff --record at d6a948b),3,sign-off,+0.011,0.0,+0.562,+0.011,0.0,-0.002,-,0,1215116

@@ -1,6 +1,128 @@
 Sign-off
 ========
 
+Seventh full run, from make signoff with --record (Release 1.0)
+----------------------------------------------------------------
+
+`make signoff NUM_CORES=8 FINISH_THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` ran in a fresh clone of commit
+d6a948b with an empty build folder, once from start to end: 2 h 33 min wall clock (/usr/bin/time), the GDS after
+1 h 30 min, drc last at 50 minutes. Nothing was resumed or edited by hand. Trials of single stages shared the
+machine on 4 to 8 threads during the tree and the routed repairs. make check-final, make timing-report, make
+scan-final and make ir-picture ran after the sign-off and passed; make exited with status 2 because the sign-off
+failed.
+
+The verdict is SIGNOFF FAIL: 24 checks pass, slack and clocks fail, routing and electrical are open. The pending
+list that the run started with was the sixth run's. Its rows for setup, irq's output budget and the port skew had
+nothing failing under them (sign-off asks for them to be removed), and the hold miss at fast in func and bist was
+not listed, which made slack and clocks FAIL. record wrote the run's figures to runs/signoff.csv.
+
+Excerpt of the sign-off's output (the lock line, which names the folder it looked in, is left out)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        13 of 13 items passed, 21 s
+    PASS  placement    3 of 3 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 34 s
+    PASS  size         2 of 2 items passed, 46 s
+    PASS  antenna      1 of 1 items passed, 53 s
+    PASS  grid         11 of 11 items passed, 91 s
+    PASS  crossings    19 of 19 items passed, 107 s
+    PASS  parasitics   3 of 3 items passed, 114 s
+    OPEN  electrical   22 of 28 items passed, 118 s
+    FAIL  slack        60 of 65 items passed, 123 s
+    PASS  corners      15 of 15 items passed, 125 s
+    PASS  equiv        6 of 6 items passed, 126 s
+    FAIL  clocks       24 of 28 items passed, 177 s
+    PASS  constrained  26 of 26 items passed, 178 s
+    PASS  exceptions   3 of 3 items passed, 178 s
+    PASS  sdc          34 of 34 items passed, 178 s
+    PASS  mutants      2 of 2 items passed, 182 s
+    PASS  macros       19 of 19 items passed, 207 s
+    PASS  coverage     3 of 3 items passed, 232 s
+    PASS  gatesim      16 of 16 items passed, 268 s
+    PASS  power        5 of 5 items passed, 397 s
+    OPEN  routing      5 of 6 items passed, 444 s
+    PASS  rtl          6 of 6 items passed, 482 s
+    PASS  ir           2 of 2 items passed, 503 s
+    PASS  lvs          26 of 26 items passed, 1226 s
+    PASS  drc          3 of 3 items passed, 3015 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL satipo (not signed off): 24 passed; failed: slack, clocks; open: routing, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+signoff/pending was then set to this run's misses, and `signoff run signoff/satipo.toml --only
+slack,clocks,electrical,routing -j 8` was run on the same build with its own --out folder::
+
+    OPEN  electrical   22 of 28 items passed, 145 s
+    OPEN  slack        60 of 63 items passed, 145 s
+    OPEN  clocks       24 of 27 items passed, 229 s
+    OPEN  routing      5 of 6 items passed, 263 s
+    SIGNOFF PARTIAL satipo (not signed off): 0 passed; open: routing, slack, clocks, electrical; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth run
+     - Seventh run
+   * - setup, func and bist, slow
+     - -0.122 ns, 2 endpoints
+     - +0.011 ns (g_sum[4].odd[1] to g_sum[4].odd[31], 40 stages)
+   * - irq, func and bist, slow
+     - -0.107 ns
+     - +0.952 ns
+   * - spi_miso, shift, slow
+     - +1.100 ns
+     - +0.562 ns
+   * - hold, fast, every mode
+     - +0.032 ns in func and bist; -0.124 ns in shift
+     - -0.002 ns in every mode, 1 endpoint (g_entry[2].word_0[5] to g_entry[3].word_2[5]/SCD)
+   * - hold, typical and slow
+     - -0.096 ns in shift at typical
+     - +0.051 ns, +0.062 ns
+   * - port skew, clk_core, slow
+     - 0.554 ns, 9 of 21 registers
+     - 0.399 ns (res_data[5] at 3.258 ns, mean 3.656 ns)
+   * - clock slew, typical
+     - 690 ps, 9 pins
+     - 353 ps, 4 pins (u_bessel_ram_1.read_pend)
+   * - electrical misses
+     - 3 slew, 1 capacitance
+     - 1 capacitance (u_accum_ram_1.rd_data[22]/Q, 342.7 fF at slow)
+   * - port windows at slow (make check-final)
+     - -1.498 to +1.582 ns
+     - -1.458 to +1.583 ns
+   * - IR drop, VDD
+     - 0.83%
+     - 0.84% (10.1 mV)
+   * - power at typical
+     - 70.34 mW
+     - 71.49 mW
+   * - hold buffers (make check-final)
+     - 1.38%
+     - 1.56% (1,158 delay cells)
+
+Stage figures of the flow (func, extracted where so marked; runs/runs.csv):
+
+.. code-block:: text
+
+   timing 5_grt func slow: setup -0.224 ns, tns -0.3 ns, hold 0.078 ns
+   timing 5_grt func fast: setup 4.493 ns, tns 0.0 ns, hold 0.004 ns
+   timing 6_final func slow (extracted): setup -1.099 ns, tns -71.0 ns, hold -0.274 ns, hold tns -48.6 ns
+   timing 6_eco func slow (extracted): setup -7.418 ns, tns -152.8 ns, hold -0.163 ns, hold tns -0.7 ns
+   timing 6_eco2 func slow (extracted): setup 0.011 ns, tns 0.0 ns, hold 0.062 ns, hold tns 0.0 ns
+   timing 6_eco2 func fast (extracted): setup 4.409 ns, tns 0.0 ns, hold -0.002 ns, hold tns -0.0 ns
+
+The first routed repair left -7.418 ns on the fit engine's state decode into lane 0's operand registers, where an
+sg13g2_a21oi_1 took 5.10 ns on its routed load: that repair times the nets that it changes with wire-load models.
+The second routed repair, under the first one's extraction, sized 86 cells on failing paths (to -2.307 ns),
+then upsized 16 overloaded drivers and buffered 6 (among them that a21oi), which took setup to +0.011 ns once
+extracted. Its hold pass ran before those buffers were extracted, which left the 2 ps miss; the capacitance miss
+was not over its limit under the first repair's extraction. The release verdict is reported below.
+
 Sixth full run, from make signoff with --record
 -----------------------------------------------
 

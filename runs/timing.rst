@@ -11,6 +11,91 @@ one corner a session, and writes the full reports to build/reports/timing/: the 
 (MODE_CORNER_paths.rpt), every port's worst path (MODE_CORNER_ports.rpt) and summary.txt. `make signoff` now runs it
 after the sign-off.
 
+Seventh run (Release 1.0)
+-------------------------
+
+The summary that make timing-report wrote in the seventh run (build/reports/timing/summary.txt), on the final
+database with the extraction of 6_eco2. The slow and fast figures equal the sign-off's. The typical figures are the
+sign-off's (report.json of the seventh run), which make timing-report does not time: setup +1.360 ns in func and
+bist and +4.065 ns in shift, hold +0.051 ns in every mode.
+
+.. code-block:: text
+
+   timing func slow: wns 0.000 ns, tns 0.000 ns, hold wns 0.000 ns, hold tns 0.000 ns (worst slack 0.011 ns setup, 0.062 ns hold)
+   timing func fast: wns 0.000 ns, tns 0.000 ns, hold wns -0.002 ns, hold tns -0.002 ns (worst slack 1.479 ns setup, -0.002 ns hold)
+   timing shift slow: wns 0.000 ns, tns 0.000 ns, hold wns 0.000 ns, hold tns 0.000 ns (worst slack 0.562 ns setup, 0.062 ns hold)
+   timing shift fast: wns 0.000 ns, tns 0.000 ns, hold wns -0.002 ns, hold tns -0.002 ns (worst slack 5.863 ns setup, -0.002 ns hold)
+   timing bist slow: wns 0.000 ns, tns 0.000 ns, hold wns 0.000 ns, hold tns 0.000 ns (worst slack 0.011 ns setup, 0.062 ns hold)
+   timing bist fast: wns 0.000 ns, tns 0.000 ns, hold wns -0.002 ns, hold tns -0.002 ns (worst slack 1.479 ns setup, -0.002 ns hold)
+   path func slow setup 1: slack 0.011 ns, stages 40, u_core.u_fit_engine.g_sum[4].odd[1]$_DFF_PN0_/Q to u_core.u_fit_engine.g_sum[4].odd[31]$_DFF_PN0_/D
+   path func slow setup 2: slack 0.019 ns, stages 38, u_core.u_fit_engine.g_sum[5].odd[1]$_DFF_PN0_/Q to u_core.u_fit_engine.g_sum[5].odd[30]$_DFF_PN0_/D
+   path func slow setup 3: slack 0.028 ns, stages 14, u_core.u_harm_demod.harmonic[2]$_DFFE_PN0P_/Q to u_core.u_mod_sequencer.skid_0[13]$_DFFE_PN0P_/D
+   path func fast hold 1: slack -0.002 ns, stages 1, u_core.u_fit_engine.g_entry[2].word_0[5]$_DFF_PN0_/Q to u_core.u_fit_engine.g_entry[3].word_2[5]$_DFF_PN0_/SCD
+   path func fast hold 2: slack 0.002 ns, stages 1, u_core.u_fit_engine.g_entry[4].word_3[10]$_DFF_PN0_/Q to u_core.u_fit_engine.g_entry[3].word_1[10]$_DFF_PN0_/SCD
+   path func fast hold 3: slack 0.003 ns, stages 1, u_core.u_fit_engine.g_entry[4].word_3[8]$_DFF_PN0_/Q to u_core.u_fit_engine.g_entry[3].word_1[8]$_DFF_PN0_/SCD
+   path shift slow setup 1: slack 0.562 ns, stages 2, u_core.u_spi_slave.spi_miso$_DFF_NN0_/Q to spi_miso
+   path shift slow setup 2: slack 8.344 ns, stages 9, rst_n to u_core.u_spi_slave.spi_miso$_DFF_NN0_/RESET_B
+   path shift slow setup 3: slack 8.670 ns, stages 7, scan_en to u_core.u_spi_slave.spi_miso$_DFF_NN0_/SCE
+   path shift fast hold 1: slack -0.002 ns, stages 1, u_core.u_fit_engine.g_entry[2].word_0[5]$_DFF_PN0_/Q to u_core.u_fit_engine.g_entry[3].word_2[5]$_DFF_PN0_/SCD
+   path shift fast hold 2: slack 0.002 ns, stages 1, u_core.u_fit_engine.g_entry[4].word_3[10]$_DFF_PN0_/Q to u_core.u_fit_engine.g_entry[3].word_1[10]$_DFF_PN0_/SCD
+   path shift fast hold 3: slack 0.003 ns, stages 1, u_core.u_fit_engine.g_entry[4].word_3[8]$_DFF_PN0_/Q to u_core.u_fit_engine.g_entry[3].word_1[8]$_DFF_PN0_/SCD
+   path bist slow setup 1: slack 0.011 ns, stages 40, u_core.u_fit_engine.g_sum[4].odd[1]$_DFF_PN0_/Q to u_core.u_fit_engine.g_sum[4].odd[31]$_DFF_PN0_/D
+   path bist slow setup 2: slack 0.019 ns, stages 38, u_core.u_fit_engine.g_sum[5].odd[1]$_DFF_PN0_/Q to u_core.u_fit_engine.g_sum[5].odd[30]$_DFF_PN0_/D
+   path bist slow setup 3: slack 0.028 ns, stages 14, u_core.u_harm_demod.harmonic[2]$_DFFE_PN0P_/Q to u_core.u_mod_sequencer.skid_0[13]$_DFFE_PN0P_/D
+   path bist fast hold 1: slack -0.002 ns, stages 1, u_core.u_fit_engine.g_entry[2].word_0[5]$_DFF_PN0_/Q to u_core.u_fit_engine.g_entry[3].word_2[5]$_DFF_PN0_/SCD
+   path bist fast hold 2: slack 0.002 ns, stages 1, u_core.u_fit_engine.g_entry[4].word_3[10]$_DFF_PN0_/Q to u_core.u_fit_engine.g_entry[3].word_1[10]$_DFF_PN0_/SCD
+   path bist fast hold 3: slack 0.003 ns, stages 1, u_core.u_fit_engine.g_entry[4].word_3[8]$_DFF_PN0_/Q to u_core.u_fit_engine.g_entry[3].word_1[8]$_DFF_PN0_/SCD
+   ports func slow setup: worst input adc_data[15] 3.998 ns, worst output irq 0.952 ns, none below zero
+   ports func fast hold: worst input adc_data[4] 1.670 ns, worst output dac_data[8] 1.385 ns, none below zero
+   ports shift slow setup: worst input rst_n 8.344 ns, worst output spi_miso 0.562 ns, none below zero
+   ports shift fast hold: worst input adc_data[4] 3.630 ns, worst output irq 2.327 ns, none below zero
+   ports bist slow setup: worst input adc_data[15] 3.998 ns, worst output irq 0.952 ns, none below zero
+   ports bist fast hold: worst input adc_data[4] 1.670 ns, worst output dac_data[8] 1.385 ns, none below zero
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold worst slack (ns)
+   * - func, bist
+     - slow
+     - +0.011
+     - 0
+     - +0.062
+   * - func, bist
+     - typical
+     - +1.360
+     - 0
+     - +0.051
+   * - func, bist
+     - fast
+     - +1.479
+     - 0
+     - -0.002 (1 endpoint)
+   * - shift
+     - slow
+     - +0.562
+     - 0
+     - +0.062
+   * - shift
+     - typical
+     - +4.065
+     - 0
+     - +0.051
+   * - shift
+     - fast
+     - +5.863
+     - 0
+     - -0.002 (1 endpoint)
+
+Setup is met in every mode at every corner; the worst func path is the fit engine's g_sum[4] accumulator carry
+chain (40 stages), and the worst shift path is spi_miso's output budget. The one hold miss is a scan data input,
+g_entry[2].word_0[5] into g_entry[3].word_2[5]/SCD, one stage, at -2 ps; sign-off times it in func and bist too.
+Every port budget is met (the ports lines above). The sections below are the earlier runs'.
+
 Sixth run
 ---------
 

@@ -13,33 +13,44 @@ The specification is doc/plan.rst, the port and register description doc/interfa
 
 The RTL was frozen at commit daa6f51. A later change to the RTL needs a reason from a report, a review or a failing test, stated in its commit. Since then it has changed twice: for the review cases R13 to R15 of doc/design_review.rst (lost ADC frames, sync restarting the modulation, rst_n inside an SPI frame), each shown first by a failing test, and in commit 2002ca8 for the fourth run's setup and recovery misses (the solver's operation decoded a cycle ahead, and the reset taken off data registers that a valid qualifies). The outline was frozen with the RTL: the floorplan keeps the 2,835 um die, and a new netlist changes the utilization instead.
 
+## Release 1.0
+
+Release 1.0 takes its figures from the seventh whole run: `make signoff NUM_CORES=8 FINISH_THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` in a fresh clone of commit d6a948b with an empty build folder, run once from start to end (2 h 33 min wall clock; runs/signoff.rst, seventh run). Every commit after d6a948b changes documents and records only (README, doc/, runs/, signoff/pending); none changes the RTL, the constraints, the flow or the scripts.
+
+The design is not signed off. The run's verdict was SIGNOFF FAIL: 24 checks pass, and setup, irq's output budget, the port-register skew, slew and DRC, LVS, antennas, IR and power all pass. What misses, each now on signoff/pending with its figure:
+
+- hold at the fast corner, -0.002 ns at one scan data input (u_fit_engine.g_entry[3].word_2[5]/SCD), in func, bist and shift;
+- the capacitance of one register output, u_accum_ram_1.rd_data[22]/Q, 342.7 fF against 300 fF at slow (307.8 fF at typical);
+- clock slew, 353 ps against 150 ps at typical at 4 clock pins, the worst u_bessel_ram_1.read_pend, on a clock net whose sinks lie up to 430 um apart;
+- routing top_layer, a fault of the check for a padded die (the Tools section below).
+
+The verdict was FAIL rather than OPEN because the pending list that the run started with was the sixth run's: it listed misses that this run no longer has (setup, irq, port skew) and not the 2 ps hold miss in func and bist. With signoff/pending set to this run's misses, `signoff run signoff/satipo.toml --only slack,clocks,electrical,routing` on the same build reads OPEN for all four (runs/signoff.rst). `signoff run signoff/satipo.toml --release` was RELEASE_VERDICT.
+
 ## Targets and results
 
-The design is not signed off. The sixth whole run gave SIGNOFF FAIL: every check passes except slack, clocks, electrical and routing, whose misses are listed below and now stand on signoff/pending with their figures. Three of them (irq's output budget, a hold miss in shift mode and the port-register skew) were not on the pending list that the run was started with, which made the verdict FAIL rather than OPEN. Its figures are in runs/signoff.csv, which the run wrote (runs/signoff.rst, sixth run).
-
-The sixth run is `make signoff NUM_CORES=8 FINISH_THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` in a fresh clone of commit 8396001 with an empty build folder. It stopped in the second routed repair (ODB-0368 on a launch buffer that is not to be touched), and was resumed in the same folder after `git pull` to commit 9260c38, which changes flow/eco_size.tcl only. Every stage before the second routed repair was kept, since the content of its inputs had not changed. A clean run of 9260c38 from an empty folder has not been made, so these figures are not yet shown to rebuild from it.
-
-| target | limit | measured (sixth run unless named) |
+| target | limit | measured (seventh run, commit d6a948b) |
 |---|---|---|
 | fit cycles (longest fit) | 640 | 425 (bench workload) |
 | missed fits | 0 | 0 (bench workload) |
 | BIST cycles | 12,000 | 10,244; every macro and port B of each accumulator reported alone (runs/bist.rst) |
-| logic cells (FIT_MULTS = 3) | 57,000 planned, 96,000 ceiling | 56,237 (73,263 placed cells) |
+| logic cells (FIT_MULTS = 3) | 57,000 planned, 96,000 ceiling | 56,237 (74,135 placed cells) |
 | die | 8.04 mm2 at most | 2,835 um square (8.037 mm2), L-shaped core in a 2,114.9 by 2,116.8 um box |
 | utilization over the L at placement start | 53% | 53.32% (make check-final) |
-| setup, func and bist, slow corner | 0 or better | -0.122 ns at 2 of 17,650 endpoints, 0.187 ns in all (fit engine sums); typical and fast met |
-| output budgets | 0 or better | irq -0.107 ns (func, bist, slow); spi_miso in shift +1.100 ns |
-| hold, every mode and corner | 0 or better | func and bist met (+0.032 ns at fast); shift -0.124 ns at fast and -0.096 ns at typical into the SPI request synchronizer |
-| port-register skew, clock slew | 500 ps; 150 ps at typical | 0.554 ns at the result port; 690 ps at 9 clock pins |
-| clock skew, clk_core registers | reported | 1.464 ns (sign-off's figure) |
-| dac and result windows at 2 and 10 pF (R9) | within 2 ns | -1.498 to +1.582 ns at slow, -0.954 to +0.736 ns at fast (make check-final) |
-| slew, capacitance, fanout | Liberty's and the SDC's | 3 slew misses at slow (repair cells), one capacitance miss (614 fF against 300 fF), no fanout miss |
-| DRC (kit deck, density), LVS, antennas | clean | clean, clean (223,991 instances), none |
-| static IR drop | 3% | 0.83% VDD (10.0 mV), 0.80% VSS (9.6 mV) (runs/ir.rst) |
-| power at the bench workload, typical | reported | 70.34 mW, of which macros 22.96 mW |
+| setup, func and bist, slow corner | 0 or better | +0.011 ns (g_sum[4] accumulator); typical +1.360 ns, fast +1.479 ns; shift +0.562 ns |
+| output budgets | 0 or better | irq +0.952 ns (func, bist, slow); spi_miso in shift +0.562 ns |
+| recovery | 0 or better | +1.535 ns |
+| hold, every mode and corner | 0 or better | -0.002 ns at fast in func, bist and shift (1 endpoint, a scan data input); +0.062 ns at slow, +0.051 ns at typical |
+| port-register skew | 500 ps | 0.399 ns at the result port, slow |
+| clock slew | 150 ps at typical | 353 ps at 4 clock pins |
+| clock skew, clk_core registers | reported | 2.493 ns (sign-off's figure; irq's register is clocked early on purpose) |
+| dac and result windows at 2 and 10 pF (R9) | within 2 ns | -1.458 to +1.583 ns at slow, -0.922 to +0.736 ns at fast (make check-final) |
+| slew, capacitance, fanout | Liberty's and the SDC's | no slew miss, one capacitance miss (342.7 fF against 300 fF), no fanout miss |
+| DRC (kit deck, density), LVS, antennas | clean | clean, clean (223,792 instances), none |
+| static IR drop | 3% | 0.84% VDD (10.1 mV), 0.80% VSS (9.6 mV) (runs/ir.rst) |
+| power at the bench workload, typical | reported | 71.49 mW, of which macros 22.96 mW |
 | mutants; coverage of lines and branches | 85% and 70% in control; 90% | 26 of 30, 17 of 20; 99.1% and 97.6% |
-| scan | 4 chains within 5% | 2,017, 2,016, 2,016, 2,016 flops with 5 lockup latches; shift of 256 bits a chain passes on the final netlist |
-| hold buffers | under 8% of cell area | 1.38% (1,009 delay cells) |
+| scan | 4 chains within 5% | 2,017, 2,016, 2,016, 2,016 flops with 5 lockup latches; shift of 256 bits a chain passes on the final netlist (runs/scan.rst) |
+| hold buffers | under 8% of cell area | 1.56% (1,158 delay cells) |
 
 ![IR drop](runs/satipo_ir.png)
 
@@ -50,11 +61,11 @@ Closed:
 - The specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst), the reference model (model/) and the RTL of every unit at full size, with FIT_MULTS = 3 set from the first synthesis (runs/synthesis.rst).
 - The top-level testbench (tb/) with eight runs, including directed checks of the review cases R13 to R16, a result FIFO filled from the pins in the bist run (RES_DROP and IRQ_STATUS bit 3), and a BIST run that faults each macro and both ways of port B on each accumulator (runs/bist.rst). The mutant check (26 of 30, 17 of 20 in control logic) and the coverage check (90% of lines and branches) are in CI, as are RTL probes (tests/run_bench.sh) that assert the result FIFO's maximum fill and aim a host seed write at the cycle of a fit's. Unit benches for the fit engine, the datapath units and the host side.
 - Constraints for func, shift and bist (constraints/), with port budgets against the clock pins as sign-off holds them.
-- Floorplan, scan chains, clock tree, routing with antenna repair, two repairs of the routed database (hold at the capturing pins, then sizing under the first one's extraction), seal ring, fill and GDS, all from make (runs/placement.rst, runs/scan.rst, runs/route.rst, runs/closure.rst).
+- Floorplan, scan chains, clock tree, routing with antenna repair, two repairs of the routed database (hold at the capturing pins in func and in test mode, then sizing and buffering under the first one's extraction), seal ring, fill and GDS, all from make (runs/placement.rst, runs/scan.rst, runs/route.rst, runs/closure.rst).
 - The project's own checks, each seen to fail on a bad input (runs/checks.rst): floorplan, pads and chains (scripts/check_floorplan.tcl), scan shift (scripts/scan_shift.sh, also on the final database by `make scan-final`), four-state simulation after reset (tests/fourstate), hold buffers (scripts/check_hold_buffers.tcl), the 2 ns port windows at 2 pF and 10 pF (scripts/check_port_windows.tcl), the pad list (scripts/pad_list.py) and the drop map (flow/ir_picture.py).
-- Hand-off pieces built by `make signoff` in the sixth run: the views (`make views`), the timing reports (`make timing-report`, runs/timing.rst), the shift through the final database's chains (runs/scan.rst), the drop map (runs/satipo_ir.png, runs/ir.rst) and the BIST results (runs/bist.rst). The pad list in bond order (doc/pad_list.rst) and the integration manual (doc/integration.rst).
+- Hand-off, built by `make signoff` in the seventh run: the views (`make views`), the timing reports (`make timing-report`, runs/timing.rst), the shift through the final database's chains (runs/scan.rst), the drop map (runs/satipo_ir.png, runs/ir.rst) and the BIST results (runs/bist.rst). The pad list in bond order (doc/pad_list.rst) and the integration manual (doc/integration.rst).
 
-Open: the misses of the table above, each on signoff/pending with its figure and in runs/closure.rst with its cause. Commit 2a09403 (reverted on main, since its whole run could not finish before this record) clocks irq through a chain of its own, delays the starved gated branches and splits long clock nets; it is the next run's starting point, together with a hold repair of the routed database under the shift constraints. Release 1.0 is not made, because no clean `make signoff` has yet given these figures from an empty build folder.
+Open: the four misses above, each on signoff/pending with its figure and in runs/closure.rst with its cause and next step, and the project's own row clock_tree (skew after the tree). The hold and capacitance misses come from the second routed repair, whose buffers and resized cells are first timed at the next extraction; a third pass of that repair on the run's database is the next step (runs/closure.rst).
 
 ## Tools
 
