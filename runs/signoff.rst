@@ -121,7 +121,48 @@ sg13g2_a21oi_1 took 5.10 ns on its routed load: that repair times the nets that 
 The second routed repair, under the first one's extraction, sized 86 cells on failing paths (to -2.307 ns),
 then upsized 16 overloaded drivers and buffered 6 (among them that a21oi), which took setup to +0.011 ns once
 extracted. Its hold pass ran before those buffers were extracted, which left the 2 ps miss; the capacitance miss
-was not over its limit under the first repair's extraction. The release verdict is reported below.
+was not over its limit under the first repair's extraction.
+
+Release verdict. `signoff run signoff/satipo.toml --release -j 8` was run on the same build, with its own --out
+folder, from a copy of the checkout of d6a948b with signoff/pending as it is at the release and the README as it
+was before this paragraph was written. A release run takes every check and counts a pending item as a failure. Its verdict is SIGNOFF FAIL: slack, clocks,
+electrical and routing fail on exactly the four pending misses (the hold miss, the capacitance miss, the clock slew
+and the top_layer tool row), and record compares runs/signoff.csv with the build and passes (20 of 20)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 23 s
+    PASS  bench        13 of 13 items passed, 36 s
+    PASS  structure    7 of 7 items passed, 42 s
+    PASS  placement    3 of 3 items passed, 52 s
+    PASS  antenna      1 of 1 items passed, 91 s
+    PASS  crossings    19 of 19 items passed, 175 s
+    PASS  equiv        6 of 6 items passed, 178 s
+    PASS  grid         11 of 11 items passed, 196 s
+    PASS  parasitics   3 of 3 items passed, 209 s
+    FAIL  electrical   22 of 28 items passed, 212 s
+    FAIL  slack        60 of 63 items passed, 224 s
+    PASS  coverage     3 of 3 items passed, 228 s
+    PASS  corners      15 of 15 items passed, 228 s
+    PASS  exceptions   3 of 3 items passed, 340 s
+    FAIL  clocks       24 of 27 items passed, 340 s
+    PASS  constrained  26 of 26 items passed, 340 s
+    PASS  sdc          34 of 34 items passed, 340 s
+    PASS  macros       19 of 19 items passed, 443 s
+    PASS  gatesim      16 of 16 items passed, 518 s
+    PASS  power        5 of 5 items passed, 633 s
+    FAIL  routing      5 of 6 items passed, 692 s
+    PASS  ir           2 of 2 items passed, 786 s
+    PASS  mutants      2 of 2 items passed, 792 s
+    PASS  rtl          6 of 6 items passed, 834 s
+    PASS  drc          3 of 3 items passed, 1664 s
+    PASS  lvs          26 of 26 items passed, 2034 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL satipo (not signed off): 25 passed; failed: routing, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
 
 Sixth full run, from make signoff with --record
 -----------------------------------------------

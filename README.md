@@ -24,7 +24,7 @@ The design is not signed off. The run's verdict was SIGNOFF FAIL: 24 checks pass
 - clock slew, 353 ps against 150 ps at typical at 4 clock pins, the worst u_bessel_ram_1.read_pend, on a clock net whose sinks lie up to 430 um apart;
 - routing top_layer, a fault of the check for a padded die (the Tools section below).
 
-The verdict was FAIL rather than OPEN because the pending list that the run started with was the sixth run's: it listed misses that this run no longer has (setup, irq, port skew) and not the 2 ps hold miss in func and bist. With signoff/pending set to this run's misses, `signoff run signoff/satipo.toml --only slack,clocks,electrical,routing` on the same build reads OPEN for all four (runs/signoff.rst). `signoff run signoff/satipo.toml --release` was RELEASE_VERDICT.
+The verdict was FAIL rather than OPEN because the pending list that the run started with was the sixth run's: it listed misses that this run no longer has (setup, irq, port skew) and not the 2 ps hold miss in func and bist. With signoff/pending set to this run's misses, `signoff run signoff/satipo.toml --only slack,clocks,electrical,routing` on the same build reads OPEN for all four (runs/signoff.rst). `signoff run signoff/satipo.toml --release` on the same build gave SIGNOFF FAIL, since a release run counts the four pending misses as failures; its record check compares runs/signoff.csv equal with that build (20 of 20 figures; runs/signoff.rst, seventh run).
 
 ## Targets and results
 
