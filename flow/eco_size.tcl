@@ -8,11 +8,15 @@ source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
 source [file join [file dirname [info script]] eco_hold.tcl]
 set start [clock seconds]
+# the pass reads ECO_FROM (6_eco by default) with its extraction and writes ECO_TO (6_eco2); the flow runs it
+# a second time from 6_eco2 to 6_eco3, since its buffers and resized drivers are timed only at the next extraction
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_eco"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "6_eco2"}]
 set ::clock_tree_built 1
-load_stage $build_dir/6_eco.odb
+load_stage $build_dir/$eco_from.odb
 skip_port_paths
-read_spef -corner slow $build_dir/6_eco_slow.spef
-read_spef -corner fast $build_dir/6_eco_fast.spef
+read_spef -corner slow $build_dir/${eco_from}_slow.spef
+read_spef -corner fast $build_dir/${eco_from}_fast.spef
 
 # fill comes out so that resized cells can be legalized, and only the nets on them are routed again
 remove_fillers
@@ -203,14 +207,14 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 upsize_failing_cells
-upsize_overloaded_drivers $build_dir/reports/6_eco2_electrical_before.rpt
+upsize_overloaded_drivers $build_dir/reports/${eco_to}_electrical_before.rpt
 
 # hold under the first repair's extraction
 # The first repair's drive buffers take over routed nets whose delay had kept some scan and register inputs
 # clear of hold, which only its extraction shows.
 repair_hold_at_endpoints 0.03 0.1
 repair_test_hold_at_endpoints 0.03 0.1
-report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/6_eco2_electrical_after.rpt
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/${eco_to}_electrical_after.rpt
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
@@ -219,5 +223,5 @@ report_worst_slack -min -digits 3
 legalize_changed $before
 stage_time repair $start
 
-route_touched $before 6_eco2
+route_touched $before $eco_to
 stage_time route $start

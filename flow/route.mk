@@ -67,6 +67,18 @@ $(ROUTE_DIR)/6_eco2.spef: $(ROUTE_DIR)/6_eco2.odb
 	  | tee $(ROUTE_DIR)/extract_6_eco2.log
 	@test -f $@ -a $@ -nt $<
 
+# the same repair again on the extraction of 6_eco2: the seventh run left one hold miss of 2 ps and one
+# capacitance miss that only that extraction showed; in the flow with ECO_SIZE=2
+$(ROUTE_DIR)/6_eco3.odb: $(ROUTE_DIR)/eco_size.inputs $(ROUTE_DIR)/6_eco2.spef
+	$(ROUTE_ENV) ECO_FROM=6_eco2 ECO_TO=6_eco3 $(OPENROAD) -exit -no_init flow/eco_size.tcl 2>&1 \
+	  | tee $(ROUTE_DIR)/eco_size3.log
+	@test -f $@ -a $@ -nt $<
+
+$(ROUTE_DIR)/6_eco3.spef: $(ROUTE_DIR)/6_eco3.odb
+	$(ROUTE_ENV) EXTRACT_DB=$(abspath $<) $(OPENROAD) -exit -no_init flow/extract.tcl 2>&1 \
+	  | tee $(ROUTE_DIR)/extract_6_eco3.log
+	@test -f $@ -a $@ -nt $<
+
 timing-eco2: $(ROUTE_DIR)/6_eco2.spef
 	$(call timing_tree_of,$(ROUTE_DIR)/6_eco2.odb)
 

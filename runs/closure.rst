@@ -486,3 +486,26 @@ What is left and its cause:
 
 The next step for the first two is a third pass of the second routed repair on its own extracted database, as a
 scripted stage before the GDS.
+
+Third pass of the second repair (after Release 1.0)
+---------------------------------------------------
+
+flow/eco_size.tcl now reads its source and target stages from ECO_FROM and ECO_TO, and the flow runs it a second
+time from 6_eco2 to 6_eco3 (ECO_SIZE=2, the default); the GDS, the views and make check-final take 6_eco3. Before the
+change, the same pass was tried on the seventh run's 6_eco2 (a copy of the script with the stage names changed, 6
+threads, then flow/extract.tcl on its result):
+
+.. code-block:: text
+
+   worst slack max 0.011
+   worst slack min -0.002
+   electrical: u_core.u_accum_ram_1.rd_data[22]$_DFF_PN0_ from sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+   eco hold: 70 delay cells at register inputs
+   eco test hold: 0 pins below a hold slack of 0.03 ns in test mode, 0 with func setup to spare
+   eco: 146 nets to route again
+   timing 6_eco3 func slow (extracted): setup 0.011 ns, tns 0.0 ns, hold 0.090 ns, hold tns 0.0 ns
+   timing 6_eco3 func fast (extracted): setup 4.409 ns, tns 0.0 ns, hold 0.030 ns, hold tns 0.0 ns
+
+On that extraction, with test_mode at 1 and scan_en free, hold at fast was +0.030 ns, and report_check_types found
+no slew or capacitance miss outside the pad pins (which face the board and are held to their tables). The trial
+did not run the sign-off, and the clock slew miss is not addressed by this pass.

@@ -26,6 +26,8 @@ The design is not signed off. The run's verdict was SIGNOFF FAIL: 24 checks pass
 
 The verdict was FAIL rather than OPEN because the pending list that the run started with was the sixth run's: it listed misses that this run no longer has (setup, irq, port skew) and not the 2 ps hold miss in func and bist. With signoff/pending set to this run's misses, `signoff run signoff/satipo.toml --only slack,clocks,electrical,routing` on the same build reads OPEN for all four (runs/signoff.rst). `signoff run signoff/satipo.toml --release` on the same build gave SIGNOFF FAIL, since a release run counts the four pending misses as failures; its record check compares runs/signoff.csv equal with that build (20 of 20 figures; runs/signoff.rst, seventh run).
 
+Since the release, the second routed repair runs a second time by default, on its own extraction, for the hold and capacitance misses (runs/closure.rst, third pass of the second repair). A trial of that pass on the release's database met both; no whole run has used it yet.
+
 ## Targets and results
 
 | target | limit | measured (seventh run, commit d6a948b) |
@@ -79,7 +81,7 @@ One check of the command cannot serve this design: routing top_layer counts the 
 |---|---|
 | `.ci/run` | the CI: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the unit benches and the four-state simulation with its self-test, beside the flow through global placement (`make ci-place`), then `signoff run --early` on the placed database |
-| `make signoff` | every result from a clean checkout: synthesis to GDS, the hand-off views, the whole `signoff run`, then `make check-final`, `make timing-report`, `make scan-final` and `make ir-picture`, each of which runs whatever the others gave and fails the target when it fails; with `SIGNOFF_FLAGS=--record` the sign-off writes its figures to runs/signoff.csv, whatever its verdict; the second routed repair (flow/eco_size.tcl) runs before the GDS by default, and `ECO_SIZE=0` leaves it out |
+| `make signoff` | every result from a clean checkout: synthesis to GDS, the hand-off views, the whole `signoff run`, then `make check-final`, `make timing-report`, `make scan-final` and `make ir-picture`, each of which runs whatever the others gave and fails the target when it fails; with `SIGNOFF_FLAGS=--record` the sign-off writes its figures to runs/signoff.csv, whatever its verdict; the second routed repair (flow/eco_size.tcl) runs twice before the GDS by default, the second time on the first pass's extraction (6_eco3), `ECO_SIZE=1` runs it once (as in the release's run) and `ECO_SIZE=0` leaves it out |
 | `make check-final` | the project's checks on the final database, with their self-tests |
 | `make views` | the hand-off views in build/views/ from the final database: GDS with seal ring and fill, LEF abstract, netlists with and without supplies, Liberty models of the func mode and SPEF at the slow, typical and fast corners, and the SDC of each mode |
 | `make timing-report` | setup and hold of each mode at the slow and fast corners on the final database with its extraction, with the worst paths and the port budgets, in build/reports/timing/ (summary.txt) |
