@@ -509,3 +509,24 @@ threads, then flow/extract.tcl on its result):
 On that extraction, with test_mode at 1 and scan_en free, hold at fast was +0.030 ns, and report_check_types found
 no slew or capacitance miss outside the pad pins (which face the board and are held to their tables). The trial
 did not run the sign-off, and the clock slew miss is not addressed by this pass.
+
+Clock slew: grouped splits, tried and not kept
+----------------------------------------------
+
+After the release, the slew split of flow/cts.tcl was tried with each net's far sinks split into groups within
+150 um of each other, one sg13g2_buf_8 at each group's centre, repeated on the new nets for up to three rounds
+(the tree alone, STOP_AFTER_TREE=1, on the seventh run's placement, 8 threads). It did not converge: the same nets
+came back in every round with the same worst slew, because the slow edge lies on the long wires from the driver to
+the groups, which a buffer at the far end does not shorten, and the added stages made the whole tree later.
+
+.. code-block:: text
+
+   clock slew round 0: clknet_6_46__leaf_clk_core_core_regs split into 4 groups, worst 0.748 ns
+   clock slew round 1: clknet_6_46__leaf_clk_core_core_regs split into 4 groups, worst 0.500 ns
+   clock slew round 2: clknet_6_46__leaf_clk_core_core_regs split into 4 groups, worst 0.501 ns
+   clock slew round 2: clknet_2_3_1_clk_core_core split into 4 groups, worst 0.496 ns
+   bessel u_core.u_bessel_ram_0.u_macro slow: clock 3.552 ns, read registers 4.206 ns, lead 0.654 ns
+
+The Bessel macros' clocks came 0.47 ns later than in the seventh run's tree (3.083 ns), so the change was not kept.
+The next attempt is a repeater along the wire from the driver, or a tap closer to the far sinks, for the nets that
+the tap searches lengthened (clknet_6_46 and the clknet_2_*_1 nets of the ungated tree).
