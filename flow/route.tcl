@@ -3,6 +3,79 @@ source [file join [file dirname [info script]] report.tcl]
 set start [clock seconds]
 set congestion_report $build_dir/reports/5_grt_congestion.rpt
 
+# clock pins
+# A clock wire that the tree or a tap search laid across a macro, or far from a leaf, is routed around the macro:
+# in the seventh run clknet_3_6_1 took 1,965 um of wire for two sinks 300 um away, and five register clock pins
+# read 168 to 353 ps at typical at sign-off, against 150. The placement estimate reads such pins at half that or
+# less; the global-route estimate of that run's 5_grt reads the same five first, at 0.17 to 0.31 ns at the slow
+# corner, and the next pin at 0.11 ns. Each register clock pin over 0.12 ns gets a sg13g2_buf_4 at the centre of
+# its net's slow pins, which the long wire then drives in their stead; a cell's pins on the net stay together (a
+# macro's BIST clock stays with its clock, R8). Registers that launch an output keep their clock, as the port
+# timing is built on their leaves. The new nets are routed incrementally.
+proc buffer_slow_clock_pins { round } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_registers {}
+  foreach port [all_outputs] {
+    set register [lindex [lindex [launch_path [get_full_name $port]] 2] 0]
+    if {$register != ""} {
+      dict set port_registers [$register getName] 1
+    }
+  }
+  set slow_cells {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 0.12} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[dict exists $port_registers [$inst getName]] || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    dict set slow_cells [[$iterm getNet] getName] [$inst getName] 1
+  }
+  if {[dict size $slow_cells] == 0} {
+    puts "clock pins round $round: none over 0.12 ns"
+    return 0
+  }
+  global_route -start_incremental
+  set count 0
+  dict for {net_name cells} $slow_cells {
+    set net [$block findNet $net_name]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach name [dict keys $cells] {
+      set inst [$block findInst $name]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] == $net && [$iterm isInputSignal]} {
+          lappend pins [sta::find_pin $name/[[$iterm getMTerm] getName]]
+        }
+      }
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [$box yMin]
+    }
+    set cell_count [dict size $cells]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+      -location [list [expr {double($sum_x) / $cell_count / $dbu}] [expr {double($sum_y) / $cell_count / $dbu}]] \
+      -buffer_name clock_pin_buffer_${round}_$count -net_name clock_pin_net_${round}_$count
+    puts "clock pins round $round: [llength $pins] pins of $cell_count cells on $net_name moved behind a buffer"
+    incr count
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  puts [format "clock pins round %d: %d buffers, worst register clock pin slew at the slow corner %.3f ns" \
+    $round $count $worst]
+  return $count
+}
+
+
 # detailed route can restart from the global route, and the antenna repair from the detailed route
 set route_from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : ""}]
 if {$route_from == "5_route"} {
@@ -56,6 +129,9 @@ if {$route_from == "5_route"} {
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
+
+  buffer_slow_clock_pins 0
+
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.05 -repair_tns 50 -skip_gate_cloning
   repair_hold -hold_margin 0.03 -max_buffer_percent 5
@@ -68,6 +144,8 @@ if {$route_from == "5_route"} {
   file delete $congestion_report
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion_report
   estimate_parasitics -global_routing
+  # the route from the start takes other ways than the incremental ones, and can lay new long clock wires
+  for {set round 1} {$round <= 2 && [buffer_slow_clock_pins $round] > 0} {incr round} {}
   stage_time global_route_final $start
   foreach corner {slow fast} {
     puts [format "timing 5_grt func %s: setup %.3f ns, tns %.1f ns, hold %.3f ns" $corner \
