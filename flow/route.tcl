@@ -7,11 +7,13 @@ set congestion_report $build_dir/reports/5_grt_congestion.rpt
 # A clock wire that the tree or a tap search laid across a macro, or far from a leaf, is routed around the macro:
 # in the seventh run clknet_3_6_1 took 1,965 um of wire for two sinks 300 um away, and five register clock pins
 # read 168 to 353 ps at typical at sign-off, against 150. The placement estimate reads such pins at half that or
-# less; the global-route estimate of that run's 5_grt reads the same five first, at 0.17 to 0.31 ns at the slow
-# corner, and the next pin at 0.11 ns. Each register clock pin over 0.12 ns gets a sg13g2_buf_4 at the centre of
-# its net's slow pins, which the long wire then drives in their stead; a cell's pins on the net stay together (a
-# macro's BIST clock stays with its clock, R8). Registers that launch an output keep their clock, as the port
-# timing is built on their leaves. The new nets are routed incrementally.
+# less; the global-route estimate of that run's 5_grt, read back, gives the same five first, at 0.17 to 0.31 ns
+# at the slow corner, and the next pin at 0.11 ns. Each register clock pin over 0.10 ns gets a sg13g2_buf_4 at the
+# centre of its net's slow pins, which the long wire then drives in their stead; a cell's pins on the net stay
+# together (a macro's BIST clock stays with its clock, R8). Registers that launch an output keep their clock, as
+# the port timing is built on their leaves. The new nets are routed incrementally, and the figure printed after
+# it is the incremental route's, which can read a buffered pin slower than a route from the start does (0.189 ns
+# against 0.066 ns on one group in a trial).
 proc buffer_slow_clock_pins { round } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -24,7 +26,7 @@ proc buffer_slow_clock_pins { round } {
   }
   set slow_cells {}
   foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= 0.12} {
+    if {[get_property $pin slew_max] <= 0.10} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
@@ -35,7 +37,7 @@ proc buffer_slow_clock_pins { round } {
     dict set slow_cells [[$iterm getNet] getName] [$inst getName] 1
   }
   if {[dict size $slow_cells] == 0} {
-    puts "clock pins round $round: none over 0.12 ns"
+    puts "clock pins round $round: none over 0.10 ns"
     return 0
   }
   global_route -start_incremental
@@ -144,8 +146,18 @@ if {$route_from == "5_route"} {
   file delete $congestion_report
   global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion_report
   estimate_parasitics -global_routing
-  # the route from the start takes other ways than the incremental ones, and can lay new long clock wires
-  for {set round 1} {$round <= 2 && [buffer_slow_clock_pins $round] > 0} {incr round} {}
+  # The route from the start takes other ways than the incremental ones and can lay new long clock wires, so the
+  # clock pins are checked once more on it, and after any buffer the design is routed from the start again.
+  if {[buffer_slow_clock_pins 1] > 0} {
+    file delete $congestion_report
+    global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion_report
+    estimate_parasitics -global_routing
+    set worst 0.0
+    foreach pin [all_registers -clock_pins] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    puts [format "clock pins: worst register clock pin slew at the slow corner %.3f ns after the last route" $worst]
+  }
   stage_time global_route_final $start
   foreach corner {slow fast} {
     puts [format "timing 5_grt func %s: setup %.3f ns, tns %.1f ns, hold %.3f ns" $corner \
