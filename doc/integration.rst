@@ -8,8 +8,9 @@ channel on a byte-wide result port. A host loads the Bessel table, starts the me
 SPI. The chip is one flat level, ``satipo``, in IHP SG13G2, with nine SRAM macros in a ring of 72 pads and a core
 clock of 120 MHz.
 
-The design is not signed off. The seventh full sign-off run, whose figures Release 1.0 gives, ended in SIGNOFF
-FAIL, and its misses are listed under Open items (Sign-off record in runs/, seventh full run).
+The design is not signed off. The ninth full sign-off run, whose figures Release 1.1 gives, meets every target of
+the specification; what keeps it from SIGNOFF PASS is a fault of one sign-off check, listed under Open items
+(Sign-off record in runs/, ninth full run).
 
 Package and bond
 ----------------
@@ -63,16 +64,16 @@ The sign-off corners are 1.08 V at 125 C, 1.20 V at 25 C and 1.32 V at -40 C on 
      - Run
    * - static IR drop, VDD
      - 3%
-     - 0.84% (10.1 mV)
-     - Sign-off record, seventh full run
+     - 0.83% (9.98 mV)
+     - Sign-off record, ninth full run
    * - static IR drop, VSS
      - 3%
-     - 0.80% (9.6 mV)
-     - Sign-off record, seventh full run
+     - 0.79% (9.49 mV)
+     - Sign-off record, ninth full run
    * - power at the bench workload
      - none
-     - 71.5 mW
-     - Sign-off record, seventh full run
+     - 71.0 mW
+     - Sign-off record, ninth full run
 
 Board timing
 ------------
@@ -80,7 +81,7 @@ Board timing
 Every output drives up to 10 pF. The windows of the ADC bus, of the DAC and result data around their forwarded
 clocks, of the SPI pins and of rst_n and sync are given in the Satipo-DFMI interface, section Board timing, and are
 not repeated here. The DAC and result windows were checked at 2 pF and 10 pF on clock and data in every
-combination, and all are within 2 ns (make check-final in the seventh full run).
+combination, and all are within 2 ns (make check-final in the ninth full run).
 
 Clocks
 ------
@@ -282,11 +283,11 @@ all clear (reference model, record format).
    * - longest fit, core cycles from the job start to the record
      - 640
      - 425
-     - bench workload, seventh full sign-off run
+     - bench workload, ninth full sign-off run
    * - complete banks without a valid record in their period
      - 0
      - 0
-     - bench workload, seventh full sign-off run
+     - bench workload, ninth full sign-off run
 
 Memory BIST
 -----------
@@ -444,14 +445,14 @@ write them, so their content is lost. After a scan test the chip must be reset a
      - Value
      - Run
    * - setup in shift mode, slow, typical and fast corners
-     - +0.562 ns at slow (spi_miso budget); typical and fast met
-     - Sign-off record, seventh full run
+     - +0.825 ns at slow (spi_miso budget); typical and fast met
+     - Sign-off record, ninth full run
    * - hold in shift mode
-     - -0.002 ns at fast at one scan data input of the fit engine (see Open items); typical and slow met
-     - Sign-off record, seventh full run
+     - +0.031 ns at fast, +0.059 ns at slow and typical
+     - Sign-off record, ninth full run
    * - shift simulation of the four chains
      - PASS, 256 bits a chain after 2,017, 2,016, 2,016 and 2,016 cycles
-     - Scan record, final database of the seventh full run
+     - Scan record, final database of the ninth full run
 
 No capture cycle was simulated and no ATPG was run
 (Scan record in runs/, section Not checked).
@@ -510,8 +511,9 @@ Hand-off views
 Open items
 ----------
 
-Each miss on the sign-off's pending list is given below with its figure from the seventh full run. Setup, the
-output budgets, recovery, the port-register skew and slew are met in that run.
+Each item on the sign-off's pending list is given below with its figure from the ninth full run. Setup, hold,
+the output budgets, recovery, the port-register skew, clock slew and every slew, capacitance and fanout limit are
+met in that run.
 
 .. list-table::
    :header-rows: 1
@@ -520,23 +522,11 @@ output budgets, recovery, the port-register skew and slew are met in that run.
    * - Item
      - Figure
      - Meaning for the integrator
-   * - hold
-     - -0.002 ns at the fast corner in func, bist and shift, at one scan data input (u_fit_engine.g_entry[3].word_2[5]
-       from g_entry[2].word_0[5]); met at typical (+0.051 ns) and slow (+0.062 ns)
-     - in shift, that flop of the fit engine's entry store can take the next bit one cycle early at low temperature
-       and high supply, which a scan pattern through it must mask. In func and bist the scan enable is low and the
-       scan data input is not selected, so operation is not affected
-   * - electrical
-     - one capacitance miss at slow and typical, u_accum_ram_1.rd_data[22]/Q, 342.7 fF against 300 fF
-     - the delay at that pin lies beyond its Liberty table, so its timing is less certain than the slack figures show
-   * - clock slew
-     - 353 ps against 150 ps at typical at 4 clock pins, the worst u_bessel_ram_1.read_pend, on a clock net whose sinks lie up to 430 um apart
-     - none at the pins, since the slack figures include it, but those pins' timing lies beyond their tables
    * - routing top layer
      - a fault of the sign-off check, which counts the bond pads on TopMetal2 as signal wiring. No signal wire runs
        above Metal5
      - none, the wiring above Metal5 is the power grid and the bond pads
    * - clock tree
-     - 2.175 ns of skew among the clk_core registers at slow after the tree, 2.493 ns at sign-off, of which irq's
+     - 2.175 ns of skew among the clk_core registers at slow after the tree, 2.124 ns at sign-off, of which irq's
        register, clocked early on purpose for its output budget, is the earliest
      - none at the pins, since the slack figures include it

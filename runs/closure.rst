@@ -530,3 +530,127 @@ the groups, which a buffer at the far end does not shorten, and the added stages
 The Bessel macros' clocks came 0.47 ns later than in the seventh run's tree (3.083 ns), so the change was not kept.
 The next attempt is a repeater along the wire from the driver, or a tap closer to the far sinks, for the nets that
 the tap searches lengthened (clknet_6_46 and the clknet_2_*_1 nets of the ungated tree).
+
+Clock slew: where the slow edges come from
+------------------------------------------
+
+The seventh run's database (6_eco2 with its extraction at the slow corner, and the same database under the
+placement estimate, flow/setup.tcl's wire RC) was read pin by pin on every clock net. The five register clock pins
+over the limit at sign-off (u_bessel_ram_1.read_pend 353 ps, u_accum_ram_3.wr_data_q[3] 295 ps,
+u_accum_ram_2.read_pend 240 ps, u_accum_ram_1's B_CLK 215 ps, u_bessel_ram_2.read_pend 168 ps, at typical) all hang
+straight off tree nets, 200 to 520 um from their driver, beside leaf buffers. Routed, such wires read two to six
+times the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin (slow corner)
+     - Distance to driver
+     - Estimated
+     - Extracted
+   * - u_bessel_ram_1.read_pend/CLK
+     - 432 um
+     - 0.206 ns
+     - 0.458 ns
+   * - u_accum_ram_3.wr_data_q[3]/CLK
+     - 377 um
+     - 0.151 ns
+     - 0.356 ns
+   * - u_accum_ram_2.read_pend/CLK
+     - 280 um
+     - 0.153 ns
+     - 0.291 ns
+   * - u_accum_ram_1.u_macro/B_CLK
+     - 202 um
+     - 0.137 ns
+     - 0.286 ns
+   * - clkbuf_4_13_0_clk_core_core_regs/A (a tree buffer)
+     - 296 um
+     - 0.108 ns
+     - 0.632 ns
+
+The last row shows the cause: its net, clknet_3_6_1, has two sinks 266 and 296 um from the driver, and the router
+took 1,965 um of wire for it (1,562 um on Metal5), east to x = 2,117 um and back, around u_accum_ram_3 (x 1,213 to
+1,916 um, y 766 to 903 um), with 0.42 pF on the net (0.28 pF of it coupling). A data net beside the same macro
+(_104343_, 2 pins 280 um apart) read 0.35 pF at global route. The tree builder and the tap searches place by
+distance and do not see that a wire must go round a macro, and the placement estimate does not see it either.
+
+Clock slew: a buffer beside each far clock pin at the tree, tried and not kept
+-------------------------------------------------------------------------------
+
+Second attempt. In flow/cts.tcl, after the slew split, every clock pin that is not a tree buffer, over 100 um from
+its driver and over 0.08 ns at slow under the placement estimate, got a sg13g2_buf_4 beside it. On the seventh
+run's data that rule takes every such pin that read over 0.17 ns routed. Run on the seventh run's placement
+(cts.tcl and shift_hold.tcl, then route.tcl with STOP_AFTER_GRT=1, 6 threads):
+
+.. code-block:: text
+
+   far clock pins: 113 local buffers
+   tree 4_cts slow: 7827 registers, insertion 2.350 mean 4.010 to 4.543 ns, skew 2.193 ns
+   timing 4_cts func slow: setup -0.158 ns, tns -0.4 ns, hold 0.015 ns
+   timing 5_grt func slow: setup -1.975 ns, tns -2.9 ns, hold -0.154 ns
+   timing 5_grt func fast: setup 4.493 ns, tns 0.0 ns, hold -0.072 ns
+
+113 buffers moved the tree's mean 0.1 ns later, put one on the fit engine's main gate and on the forwarded DAC leaf
+(whose registers the port windows are built on), and left the pins that the placement estimate reads low: at global
+route four g_entry[4] registers, 250 um from a leaf on the other side of u_accum_ram_1, read 0.188 ns. The global
+route's worst path (-1.975 ns, u_accum_ram_2.rd_data[18] to spread[18]) has a nand4_1 driving the 0.35 pF net named
+above; route.tcl's gate (-1.2 ns) would not have started the detailed route. The change was not kept.
+
+Clock slew: a buffer at each slow clock pin at global route (kept)
+-------------------------------------------------------------------
+
+Third attempt, commits 79501ee and 6a939c7. flow/route.tcl reads every register clock pin under the global-route
+estimate, after the global-route repair of slew and capacitance and again after the final route from the start.
+Each pin over 0.10 ns at slow gets a sg13g2_buf_4 at the centre of its net's slow pins (a cell's pins together, the
+registers that launch an output left out), the new nets are routed incrementally, and after the second check the
+design is routed from the start once more. The global route sees the detours round the macros that the tree's
+placement estimate does not, and it touches only the few pins that need it. The ninth whole run's global route
+(flow/grt.log):
+
+.. code-block:: text
+
+   clock pins round 0: 1 pins of 1 cells on clock_split_net_1026283 moved behind a buffer
+   clock pins round 0: 2 pins of 2 cells on clknet_6_45__leaf_clk_core_core_regs moved behind a buffer
+   clock pins round 0: 4 pins of 4 cells on clknet_5_0__leaf_u_core.u_fit_engine.g_entry\[4\].entry_clk moved behind a buffer
+   clock pins round 0: 7 buffers, worst register clock pin slew at the slow corner 0.312 ns
+   clock pins round 1: 1 buffers, worst register clock pin slew at the slow corner 0.113 ns
+   clock pins: worst register clock pin slew at the slow corner 0.112 ns after the last route
+   timing 5_grt func slow: setup -0.225 ns, tns -0.5 ns, hold 0.050 ns
+   timing 5_grt func fast: setup 4.493 ns, tns 0.0 ns, hold -0.023 ns
+
+(The 0.312 ns after round 0 is the incremental route's reading; round 1 checks the route from the start.) Eight
+buffers in all. The routed repairs then closed on them: 6_eco3 extracted at setup +0.004 ns and hold +0.031 ns at
+fast. At sign-off the worst register clock pin read 97.8 ps at typical (u_mod_sequencer.drive_next[5]):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin, typical, every mode
+     - Seventh and eighth runs
+     - Ninth run
+   * - u_bessel_ram_1.read_pend
+     - 353 ps
+     - 38 ps
+   * - u_accum_ram_3.wr_data_q[3]
+     - 295 ps
+     - 39 ps
+   * - u_accum_ram_2.read_pend
+     - 240 ps
+     - 33 ps
+   * - u_accum_ram_1.u_macro B_CLK
+     - 215 ps
+     - 46 ps
+   * - u_bessel_ram_2.read_pend
+     - 168 ps
+     - 94 ps
+   * - worst pin
+     - 353 ps
+     - 98 ps (u_mod_sequencer.drive_next[5])
+
+The sign-off's clocks check passed every slew item in the ninth run; it failed only on the pending row for clock
+slew, which the run started with and which had nothing left under it (runs/signoff.rst, ninth run).
+
+The cause stays in the tree: tree and tap nets that cross the accumulator macros still take long detours (the
+tree buffers' inputs are not clock pins and are not held to the limit), and the tree builder does not see the
+macros. A placement of the tree's buffers that avoids crossing a macro would remove the detours themselves.

@@ -7,6 +7,20 @@ statically on the final database, with the rail's six pad pin shapes on TopMetal
 and IOVSS feed no logic cell or macro, so they are not analysed. The specification's limit is 3% of 1.2 V on each
 rail.
 
+Ninth run (Release 1.1)
+-----------------------
+
+.. code-block:: text
+
+   ir drop/VDD | 0.83167 % (at most 3), 9.98 mV at clkbuf_6_8__f_clk_core_core_regs (1447.44, 914.252)
+   ir drop/VSS | 0.79075 % (at most 3), 9.49 mV at clkbuf_6_8__f_clk_core_core_regs (1447.44, 911.369)
+   ir VDD: worst drop 9.98 mV (0.83% of 1.2 V) at (1447.4, 914.3) um on clkbuf_6_8__f_clk_core_core_regs, mean drop 6.78 mV over 223848 nodes
+   ir VSS: worst drop 9.49 mV (0.79% of 1.2 V) at (1447.4, 911.4) um on clkbuf_6_8__f_clk_core_core_regs, mean drop 5.88 mV over 223839 nodes
+
+The load is the ninth run's power at typical on the bench workload, 70.96 mW (macros 22.96 mW, clock 16.12 mW,
+pads 5.74 mW), with 100% of 243,129 pins annotated. runs/satipo_ir.png is drawn by make ir-picture from that run.
+The figures rest on the SRAMs' typical-only Liberty and their abstracts' power pins, so they are estimates.
+
 Seventh run (Release 1.0)
 -------------------------
 
@@ -19,9 +33,8 @@ Seventh run (Release 1.0)
 
 The load is the seventh run's power at typical on the bench workload, 71.49 mW (macros 22.96 mW, clock 16.21 mW,
 pads 5.75 mW), with 100% of 244,781 pins annotated. Both worst points lie in the middle of the core's south half, at
-clock buffers of the register tree. runs/satipo_ir.png is drawn by make ir-picture from that run. The figures rest
-on the SRAMs' typical-only Liberty and their abstracts' power pins, so they are estimates. The sections below are
-the earlier runs'.
+clock buffers of the register tree. runs/satipo_ir.png is drawn by make ir-picture from that run's database. The figures rest
+on the SRAMs' typical-only Liberty and their abstracts' power pins, so they are estimates.
 
 Sixth run
 ---------

@@ -54,3 +54,16 @@ seventh run (make signoff --record at d6a948b): 6_final extracted,3,extraction,-
 seventh run (make signoff --record at d6a948b): 6_eco extracted,3,routed repair,-7.418,-152.8,-,-,-,-0.240,-,-,-
 seventh run (make signoff --record at d6a948b): 6_eco2 extracted,3,routed repair,+0.011,0.0,-,-,-,-0.002,-,-,-
 seventh run (make signoff --record at d6a948b),3,sign-off,+0.011,0.0,+0.562,+0.011,0.0,-0.002,-,0,1215116
+eighth run (make signoff --record at 97b9dc6): 5_grt,3,global route,-0.224,-0.3,-,-,-,+0.004,-,-,-
+eighth run (make signoff --record at 97b9dc6): 6_final extracted,3,extraction,-1.099,-71.0,-,-,-,-0.274,-,-,-
+eighth run (make signoff --record at 97b9dc6): 6_eco extracted,3,routed repair,-7.418,-152.8,-,-,-,-0.240,-,-,-
+eighth run (make signoff --record at 97b9dc6): 6_eco2 extracted,3,routed repair,+0.011,0.0,-,-,-,-0.002,-,-,-
+eighth run (make signoff --record at 97b9dc6): 6_eco3 extracted,3,routed repair,+0.011,0.0,-,-,-,+0.030,-,-,-
+eighth run (make signoff --record at 97b9dc6),3,sign-off,+0.011,0.0,+0.557,+0.011,0.0,+0.030,-,0,1216134
+clock slew trial (a buffer beside each far clock pin at the tree; not kept): 5_grt,3,global route,-1.975,-2.9,-,-,-,-0.154,0,-,-
+clock slew trial (clock-pin buffers at global route; 79501ee on the seventh run's tree): 5_grt,3,global route,+0.340,0.0,-,-,-,-0.029,0,-,-
+ninth run (make signoff --record at 6a939c7): 5_grt,3,global route,-0.225,-0.5,-,-,-,-0.023,-,-,-
+ninth run (make signoff --record at 6a939c7): 6_final extracted,3,extraction,-1.455,-99.9,-,-,-,-0.219,-,-,-
+ninth run (make signoff --record at 6a939c7): 6_eco extracted,3,routed repair,-0.395,-4.5,-,-,-,-0.114,-,-,-
+ninth run (make signoff --record at 6a939c7): 6_eco2 extracted,3,routed repair,-0.002,0.0,-,-,-,+0.031,-,-,-
+ninth run (make signoff --record at 6a939c7): 6_eco3 extracted,3,routed repair,+0.004,0.0,-,-,-,+0.031,-,-,-

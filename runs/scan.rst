@@ -167,6 +167,17 @@ The flow's SDC (func) holds scan_en and test_mode at 0, so repair in that mode a
 The crossings check of signoff was not run.
 No capture cycle was simulated, and no ATPG was run.
 
+Shift on the final database, ninth run (Release 1.1)
+-----------------------------------------------------
+
+make scan-final ran in the ninth run's make signoff on its final database (scripts/scan_shift.sh, one thread)::
+
+    chain 0 flops 2017 depth 2017 reaches_mux 1
+    chain 1 flops 2016 depth 2016 reaches_mux 1
+    chain 2 flops 2016 depth 2016 reaches_mux 1
+    chain 3 flops 2016 depth 2016 reaches_mux 1
+    PASS scan_shift: 256 bits a chain out on res_data[3:0] after 2017 2016 2016 2016 cycles
+
 Shift on the final database, seventh run (Release 1.0)
 ------------------------------------------------------
 

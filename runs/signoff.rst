@@ -1,6 +1,128 @@
 Sign-off
 ========
 
+Ninth full run, from make signoff with --record (Release 1.1)
+--------------------------------------------------------------
+
+`make signoff NUM_CORES=8 FINISH_THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` ran in a fresh clone of commit
+6a939c7 with an empty build folder, once from start to end: 2 h 58 min wall clock (/usr/bin/time), the GDS after
+1 h 36 min, drc last at 69 minutes. Nothing was resumed or edited by hand. The eighth run shared the machine for
+its first 1 h 50 min, and the two sign-off runs below started during its last steps. make check-final,
+make timing-report, make scan-final and make ir-picture ran after the sign-off and passed; make exited with
+status 2 because the sign-off failed.
+
+6a939c7 differs from the eighth run's commit in flow/route.tcl alone: register clock pins over 0.10 ns at the slow
+corner under the global-route estimate get a buffer at their centre (runs/closure.rst, clock slew, third attempt).
+
+The verdict is SIGNOFF FAIL: 26 checks pass, clocks fails and routing is open. clocks failed on one item only: the
+pending row for clock slew that the run started with had nothing left under it (every slew item passed, the worst
+register clock pin 97.8 ps at typical against 150), and sign-off asks for such a row to be removed. routing is open
+on top_layer, the 'tool:' row. record wrote the run's figures to runs/signoff.csv.
+
+Excerpt of the sign-off's output (the lock line, which names the folder it looked in, is left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        13 of 13 items passed, 29 s
+    PASS  placement    3 of 3 items passed, 42 s
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  antenna      1 of 1 items passed, 78 s
+    PASS  grid         11 of 11 items passed, 157 s
+    PASS  parasitics   3 of 3 items passed, 177 s
+    PASS  electrical   28 of 28 items passed, 180 s
+    PASS  slack        63 of 63 items passed, 196 s
+    PASS  corners      15 of 15 items passed, 198 s
+    PASS  crossings    19 of 19 items passed, 202 s
+    PASS  equiv        6 of 6 items passed, 213 s
+    PASS  macros       19 of 19 items passed, 268 s
+    PASS  mutants      2 of 2 items passed, 277 s
+    PASS  constrained  26 of 26 items passed, 295 s
+    FAIL  clocks       27 of 28 items passed, 296 s
+    PASS  exceptions   3 of 3 items passed, 300 s
+    PASS  sdc          34 of 34 items passed, 300 s
+    PASS  coverage     3 of 3 items passed, 313 s
+    PASS  gatesim      16 of 16 items passed, 399 s
+    PASS  power        5 of 5 items passed, 464 s
+    PASS  ir           2 of 2 items passed, 756 s
+    OPEN  routing      5 of 6 items passed, 764 s
+    PASS  rtl          6 of 6 items passed, 818 s
+    PASS  lvs          26 of 26 items passed, 1894 s
+    PASS  drc          3 of 3 items passed, 4116 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL satipo (not signed off): 26 passed; failed: clocks; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+signoff/pending was then set to this run's one miss (the top_layer tool row; the clock_tree row is the project's
+own), and `signoff run signoff/satipo.toml --only clocks,routing -j 3` was run on the same build with its own --out
+folder::
+
+    OPEN  routing      5 of 6 items passed, 445 s
+    PASS  clocks       27 of 27 items passed, 715 s
+    SIGNOFF PARTIAL satipo (not signed off): 1 passed; open: routing; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics, slack, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+With the pending list as it now stands, clocks passes, and the one item of the ninth run that does not pass is
+top_layer, whose row is 'tool:'. No whole run has yet started with this list, so no run's own verdict reads OPEN.
+
+Every design target of the specification is met in this run: setup +0.004 ns at slow in func and bist (typical
++1.360 ns, fast +1.479 ns), shift +0.825 ns, irq's output budget +0.696 ns, recovery +0.956 ns, hold +0.031 ns at
+fast and +0.059 ns at slow and typical in every mode, the port-register skew 0.352 ns at the result port (slow),
+clock slew 97.8 ps, no slew, capacitance or fanout miss, DRC and LVS clean, no antenna, static IR drop 0.83% (VDD,
+9.98 mV) and 0.79% (VSS), power 70.96 mW at the bench workload. The figures of the README's table of targets are
+this run's.
+
+Eighth full run, from make signoff with --record
+------------------------------------------------
+
+`make signoff NUM_CORES=8 FINISH_THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` in a fresh clone of commit
+97b9dc6 (the flow of the seventh run with the third pass of the second routed repair, 6_eco3, as the default) with
+an empty build folder, once from start to end: 3 h 08 min wall clock; trials of single stages and the ninth run
+shared the machine. Every stage up to 6_eco2 gave the seventh run's figures. make check-final, make timing-report,
+make scan-final and make ir-picture passed.
+
+The verdict is SIGNOFF OPEN: 26 checks pass, and clocks and routing are open, both on pending rows: clock slew
+353 ps at typical at 4 pins (the seventh run's pins and figures), and top_layer (tool:). The third repair pass met
+the seventh run's hold miss (+0.030 ns at fast in every mode) and its capacitance miss (no electrical miss). Its
+runs/signoff.csv was not kept, since the ninth run's replaces it.
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        13 of 13 items passed, 29 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  placement    3 of 3 items passed, 57 s
+    PASS  antenna      1 of 1 items passed, 91 s
+    PASS  grid         11 of 11 items passed, 145 s
+    PASS  parasitics   3 of 3 items passed, 182 s
+    PASS  electrical   28 of 28 items passed, 188 s
+    PASS  crossings    19 of 19 items passed, 189 s
+    PASS  equiv        6 of 6 items passed, 194 s
+    PASS  corners      15 of 15 items passed, 195 s
+    PASS  slack        63 of 63 items passed, 198 s
+    PASS  mutants      2 of 2 items passed, 243 s
+    PASS  macros       19 of 19 items passed, 272 s
+    PASS  coverage     3 of 3 items passed, 282 s
+    OPEN  clocks       24 of 27 items passed, 304 s
+    PASS  exceptions   3 of 3 items passed, 304 s
+    PASS  constrained  26 of 26 items passed, 304 s
+    PASS  sdc          34 of 34 items passed, 314 s
+    PASS  gatesim      16 of 16 items passed, 347 s
+    PASS  power        5 of 5 items passed, 472 s
+    PASS  ir           2 of 2 items passed, 742 s
+    OPEN  routing      5 of 6 items passed, 751 s
+    PASS  rtl          6 of 6 items passed, 805 s
+    PASS  lvs          26 of 26 items passed, 1742 s
+    PASS  drc          3 of 3 items passed, 4149 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN satipo (not signed off): 26 passed; open: routing, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
 Seventh full run, from make signoff with --record (Release 1.0)
 ----------------------------------------------------------------
 

@@ -11,6 +11,24 @@ one corner a session, and writes the full reports to build/reports/timing/: the 
 (MODE_CORNER_paths.rpt), every port's worst path (MODE_CORNER_ports.rpt) and summary.txt. `make signoff` now runs it
 after the sign-off.
 
+Ninth run (Release 1.1)
+-----------------------
+
+The summary that make timing-report wrote in the ninth run (build/reports/timing/summary.txt), on the final
+database with the extraction of 6_eco3. The slow and fast figures equal the sign-off's. The typical figures are the
+sign-off's (report.json of the ninth run), which make timing-report does not time: setup +1.360 ns in func and bist
+and +4.247 ns in shift, hold +0.059 ns in every mode.
+
+.. code-block:: text
+
+   timing func slow: wns 0.000 ns, tns 0.000 ns, hold wns 0.000 ns, hold tns 0.000 ns (worst slack 0.004 ns setup, 0.059 ns hold)
+   timing func fast: wns 0.000 ns, tns 0.000 ns, hold wns 0.000 ns, hold tns 0.000 ns (worst slack 1.479 ns setup, 0.031 ns hold)
+   timing shift slow: wns 0.000 ns, tns 0.000 ns, hold wns 0.000 ns, hold tns 0.000 ns (worst slack 0.825 ns setup, 0.059 ns hold)
+   timing shift fast: wns 0.000 ns, tns 0.000 ns, hold wns 0.000 ns, hold tns 0.000 ns (worst slack 6.007 ns setup, 0.031 ns hold)
+   timing bist slow: wns 0.000 ns, tns 0.000 ns, hold wns 0.000 ns, hold tns 0.000 ns (worst slack 0.004 ns setup, 0.059 ns hold)
+   timing bist fast: wns 0.000 ns, tns 0.000 ns, hold wns 0.000 ns, hold tns 0.000 ns (worst slack 1.479 ns setup, 0.031 ns hold)
+   path func slow setup 1: slack 0.004 ns, stages 40, u_core.u_fit_engine.g_sum[4].odd[1]$_DFF_PN0_/Q to u_core.u_fit_engine.g_sum[4].odd[31]$_DFF_PN0_/D
+
 Seventh run (Release 1.0)
 -------------------------
 

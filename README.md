@@ -13,46 +13,43 @@ The specification is doc/plan.rst, the port and register description doc/interfa
 
 The RTL was frozen at commit daa6f51. A later change to the RTL needs a reason from a report, a review or a failing test, stated in its commit. Since then it has changed twice: for the review cases R13 to R15 of doc/design_review.rst (lost ADC frames, sync restarting the modulation, rst_n inside an SPI frame), each shown first by a failing test, and in commit 2002ca8 for the fourth run's setup and recovery misses (the solver's operation decoded a cycle ahead, and the reset taken off data registers that a valid qualifies). The outline was frozen with the RTL: the floorplan keeps the 2,835 um die, and a new netlist changes the utilization instead.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 takes its figures from the seventh whole run: `make signoff NUM_CORES=8 FINISH_THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` in a fresh clone of commit d6a948b with an empty build folder, run once from start to end (2 h 33 min wall clock; runs/signoff.rst, seventh run). Every commit after d6a948b changes documents and records only (README, doc/, runs/, signoff/pending); none changes the RTL, the constraints, the flow or the scripts.
+Release 1.1 takes its figures from the ninth whole run: `make signoff NUM_CORES=8 FINISH_THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` in a fresh clone of commit 6a939c7 with an empty build folder, run once from start to end (2 h 58 min wall clock; runs/signoff.rst, ninth run). Every commit after 6a939c7 changes documents and records only (README, runs/, signoff/pending); none changes the RTL, the constraints, the flow or the scripts.
 
-The design is not signed off. The run's verdict was SIGNOFF FAIL: 24 checks pass, and setup, irq's output budget, the port-register skew, slew and DRC, LVS, antennas, IR and power all pass. What misses, each now on signoff/pending with its figure:
+Every target of the specification is met in that run (the table below). The design is still not signed off, because SIGNOFF PASS also needs the routing check top_layer, which counts the bond pads' TopMetal2 port shapes as wiring above Metal5: a fault of the check for a padded die, listed on signoff/pending with a reason that starts with 'tool:', with the project's check signal_layers (scripts/check_floorplan.tcl, 0 wires above Metal5) standing in for it (the Tools section below).
 
-- hold at the fast corner, -0.002 ns at one scan data input (u_fit_engine.g_entry[3].word_2[5]/SCD), in func, bist and shift;
-- the capacitance of one register output, u_accum_ram_1.rd_data[22]/Q, 342.7 fF against 300 fF at slow (307.8 fF at typical);
-- clock slew, 353 ps against 150 ps at typical at 4 clock pins, the worst u_bessel_ram_1.read_pend, on a clock net whose sinks lie up to 430 um apart;
-- routing top_layer, a fault of the check for a padded die (the Tools section below).
+The run's verdict was SIGNOFF FAIL: 26 checks pass, routing is open on top_layer, and clocks failed on one item only, the pending row for clock slew that the run started with, which had nothing left under it (the worst register clock pin read 97.8 ps at typical against 150 ps). With that row removed, `signoff run signoff/satipo.toml --only clocks,routing` on the same build gives clocks PASS and routing OPEN (runs/signoff.rst, ninth run).
 
-The verdict was FAIL rather than OPEN because the pending list that the run started with was the sixth run's: it listed misses that this run no longer has (setup, irq, port skew) and not the 2 ps hold miss in func and bist. With signoff/pending set to this run's misses, `signoff run signoff/satipo.toml --only slack,clocks,electrical,routing` on the same build reads OPEN for all four (runs/signoff.rst). `signoff run signoff/satipo.toml --release` on the same build gave SIGNOFF FAIL, since a release run counts the four pending misses as failures; its record check compares runs/signoff.csv equal with that build (20 of 20 figures; runs/signoff.rst, seventh run).
+The eighth whole run (commit 97b9dc6, 3 h 08 min) gave SIGNOFF OPEN, open only on clock slew (353 ps at 4 pins) and top_layer; the ninth run's commit adds the clock-pin buffers at global route that met the clock slew (runs/closure.rst).
 
-Since the release, the second routed repair runs a second time by default, on its own extraction, for the hold and capacitance misses (runs/closure.rst, third pass of the second repair). A trial of that pass on the release's database met both; no whole run has used it yet.
+Release 1.0 took its figures from the seventh whole run (commit d6a948b), which missed hold by 2 ps at one scan data input, one capacitance limit (342.7 fF) and clock slew (353 ps); the third pass of the second routed repair (since 522c021) and the clock-pin buffers at global route (6a939c7) met them.
 
 ## Targets and results
 
-| target | limit | measured (seventh run, commit d6a948b) |
+| target | limit | measured (ninth run, commit 6a939c7) |
 |---|---|---|
 | fit cycles (longest fit) | 640 | 425 (bench workload) |
 | missed fits | 0 | 0 (bench workload) |
 | BIST cycles | 12,000 | 10,244; every macro and port B of each accumulator reported alone (runs/bist.rst) |
-| logic cells (FIT_MULTS = 3) | 57,000 planned, 96,000 ceiling | 56,237 (74,135 placed cells) |
+| logic cells (FIT_MULTS = 3) | 57,000 planned, 96,000 ceiling | 56,237 (73,326 placed cells) |
 | die | 8.04 mm2 at most | 2,835 um square (8.037 mm2), L-shaped core in a 2,114.9 by 2,116.8 um box |
 | utilization over the L at placement start | 53% | 53.32% (make check-final) |
-| setup, func and bist, slow corner | 0 or better | +0.011 ns (g_sum[4] accumulator); typical +1.360 ns, fast +1.479 ns; shift +0.562 ns |
-| output budgets | 0 or better | irq +0.952 ns (func, bist, slow); spi_miso in shift +0.562 ns |
-| recovery | 0 or better | +1.535 ns |
-| hold, every mode and corner | 0 or better | -0.002 ns at fast in func, bist and shift (1 endpoint, a scan data input); +0.062 ns at slow, +0.051 ns at typical |
-| port-register skew | 500 ps | 0.399 ns at the result port, slow |
-| clock slew | 150 ps at typical | 353 ps at 4 clock pins |
-| clock skew, clk_core registers | reported | 2.493 ns (sign-off's figure; irq's register is clocked early on purpose) |
-| dac and result windows at 2 and 10 pF (R9) | within 2 ns | -1.458 to +1.583 ns at slow, -0.922 to +0.736 ns at fast (make check-final) |
-| slew, capacitance, fanout | Liberty's and the SDC's | no slew miss, one capacitance miss (342.7 fF against 300 fF), no fanout miss |
-| DRC (kit deck, density), LVS, antennas | clean | clean, clean (223,792 instances), none |
-| static IR drop | 3% | 0.84% VDD (10.1 mV), 0.80% VSS (9.6 mV) (runs/ir.rst) |
-| power at the bench workload, typical | reported | 71.49 mW, of which macros 22.96 mW |
+| setup, func and bist, slow corner | 0 or better | +0.004 ns (g_sum[4] accumulator); typical +1.360 ns, fast +1.479 ns; shift +0.825 ns |
+| output budgets | 0 or better | irq +0.696 ns (func, bist, slow); spi_miso in shift +0.825 ns |
+| recovery | 0 or better | +0.956 ns |
+| hold, every mode and corner | 0 or better | +0.031 ns at fast in every mode; +0.059 ns at slow and typical |
+| port-register skew | 500 ps | 0.352 ns at the result port, slow |
+| clock slew | 150 ps at typical | 97.8 ps (u_mod_sequencer.drive_next[5]) |
+| clock skew, clk_core registers | reported | 2.124 ns (sign-off's figure; irq's register is clocked early on purpose) |
+| dac and result windows at 2 and 10 pF (R9) | within 2 ns | -1.459 to +1.583 ns at slow, -0.922 to +0.736 ns at fast (make check-final) |
+| slew, capacitance, fanout | Liberty's and the SDC's | no miss |
+| DRC (kit deck, density), LVS, antennas | clean | clean, clean (223,905 instances), none |
+| static IR drop | 3% | 0.83% VDD (9.98 mV), 0.79% VSS (9.49 mV) (runs/ir.rst) |
+| power at the bench workload, typical | reported | 70.96 mW, of which macros 22.96 mW |
 | mutants; coverage of lines and branches | 85% and 70% in control; 90% | 26 of 30, 17 of 20; 99.1% and 97.6% |
 | scan | 4 chains within 5% | 2,017, 2,016, 2,016, 2,016 flops with 5 lockup latches; shift of 256 bits a chain passes on the final netlist (runs/scan.rst) |
-| hold buffers | under 8% of cell area | 1.56% (1,158 delay cells) |
+| hold buffers | under 8% of cell area | 1.60% (1,173 delay cells) |
 
 ![IR drop](runs/satipo_ir.png)
 
@@ -63,11 +60,11 @@ Closed:
 - The specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst), the reference model (model/) and the RTL of every unit at full size, with FIT_MULTS = 3 set from the first synthesis (runs/synthesis.rst).
 - The top-level testbench (tb/) with eight runs, including directed checks of the review cases R13 to R16, a result FIFO filled from the pins in the bist run (RES_DROP and IRQ_STATUS bit 3), and a BIST run that faults each macro and both ways of port B on each accumulator (runs/bist.rst). The mutant check (26 of 30, 17 of 20 in control logic) and the coverage check (90% of lines and branches) are in CI, as are RTL probes (tests/run_bench.sh) that assert the result FIFO's maximum fill and aim a host seed write at the cycle of a fit's. Unit benches for the fit engine, the datapath units and the host side.
 - Constraints for func, shift and bist (constraints/), with port budgets against the clock pins as sign-off holds them.
-- Floorplan, scan chains, clock tree, routing with antenna repair, two repairs of the routed database (hold at the capturing pins in func and in test mode, then sizing and buffering under the first one's extraction), seal ring, fill and GDS, all from make (runs/placement.rst, runs/scan.rst, runs/route.rst, runs/closure.rst).
+- Floorplan, scan chains, clock tree, routing with antenna repair, buffers at the clock pins that the global route reads slow, two repairs of the routed database (hold at the capturing pins in func and in test mode, then sizing and buffering under the first one's extraction, run twice), seal ring, fill and GDS, all from make (runs/placement.rst, runs/scan.rst, runs/route.rst, runs/closure.rst).
 - The project's own checks, each seen to fail on a bad input (runs/checks.rst): floorplan, pads and chains (scripts/check_floorplan.tcl), scan shift (scripts/scan_shift.sh, also on the final database by `make scan-final`), four-state simulation after reset (tests/fourstate), hold buffers (scripts/check_hold_buffers.tcl), the 2 ns port windows at 2 pF and 10 pF (scripts/check_port_windows.tcl), the pad list (scripts/pad_list.py) and the drop map (flow/ir_picture.py).
-- Hand-off, built by `make signoff` in the seventh run: the views (`make views`), the timing reports (`make timing-report`, runs/timing.rst), the shift through the final database's chains (runs/scan.rst), the drop map (runs/satipo_ir.png, runs/ir.rst) and the BIST results (runs/bist.rst). The pad list in bond order (doc/pad_list.rst) and the integration manual (doc/integration.rst).
+- Hand-off, built by `make signoff` in the ninth run: the views (`make views`), the timing reports (`make timing-report`, runs/timing.rst), the shift through the final database's chains (runs/scan.rst), the drop map (runs/satipo_ir.png, runs/ir.rst) and the BIST results (runs/bist.rst). The pad list in bond order (doc/pad_list.rst) and the integration manual (doc/integration.rst).
 
-Open: the four misses above, each on signoff/pending with its figure and in runs/closure.rst with its cause and next step, and the project's own row clock_tree (skew after the tree). The hold and capacitance misses come from the second routed repair, whose buffers and resized cells are first timed at the next extraction; a third pass of that repair on the run's database is the next step (runs/closure.rst).
+Open: the routing check top_layer, a fault of the check with signal_layers standing in (its row on signoff/pending starts with 'tool:'), and the project's own row clock_tree (2.175 ns of skew after the tree, since irq's register is clocked early on purpose; runs/closure.rst). No whole run has yet started from the pending list as it now stands, so no run's own verdict reads OPEN; the ninth run's FAIL came from the stale clock-slew row alone (runs/signoff.rst, ninth run).
 
 ## Tools
 
