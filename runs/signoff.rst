@@ -67,6 +67,17 @@ folder::
 With the pending list as it now stands, clocks passes, and the one item of the ninth run that does not pass is
 top_layer, whose row is 'tool:'. No whole run has yet started with this list, so no run's own verdict reads OPEN.
 
+Release verdict. `signoff run signoff/satipo.toml --release -j 10` was run on the same build, with its own --out
+folder, the pending list as it now stands and the ninth run's runs/signoff.csv. A release run takes every check and
+counts a pending item as a failure. Its verdict is SIGNOFF FAIL on routing alone (the top_layer tool row); 28
+checks pass, among them clocks (27 of 27) and record, which compares runs/signoff.csv equal with that build::
+
+    FAIL  routing      5 of 6 items passed, 651 s
+    PASS  drc          3 of 3 items passed, 1552 s
+    PASS  lvs          26 of 26 items passed, 1750 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL satipo (not signed off): 28 passed; failed: routing; not applicable: lock, frozen, rebuilt, levels, faults
+
 Every design target of the specification is met in this run: setup +0.004 ns at slow in func and bist (typical
 +1.360 ns, fast +1.479 ns), shift +0.825 ns, irq's output budget +0.696 ns, recovery +0.956 ns, hold +0.031 ns at
 fast and +0.059 ns at slow and typical in every mode, the port-register skew 0.352 ns at the result port (slow),

@@ -15,11 +15,11 @@ The RTL was frozen at commit daa6f51. A later change to the RTL needs a reason f
 
 ## Release 1.1
 
-Release 1.1 takes its figures from the ninth whole run: `make signoff NUM_CORES=8 FINISH_THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` in a fresh clone of commit 6a939c7 with an empty build folder, run once from start to end (2 h 58 min wall clock; runs/signoff.rst, ninth run). Every commit after 6a939c7 changes documents and records only (README, runs/, signoff/pending); none changes the RTL, the constraints, the flow or the scripts.
+Release 1.1 takes its figures from the ninth whole run: `make signoff NUM_CORES=8 FINISH_THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` in a fresh clone of commit 6a939c7 with an empty build folder, run once from start to end (2 h 58 min wall clock; runs/signoff.rst, ninth run). Every commit after 6a939c7 changes documents and records only (README, doc/, runs/, signoff/pending); none changes the RTL, the constraints, the flow or the scripts.
 
 Every target of the specification is met in that run (the table below). The design is still not signed off, because SIGNOFF PASS also needs the routing check top_layer, which counts the bond pads' TopMetal2 port shapes as wiring above Metal5: a fault of the check for a padded die, listed on signoff/pending with a reason that starts with 'tool:', with the project's check signal_layers (scripts/check_floorplan.tcl, 0 wires above Metal5) standing in for it (the Tools section below).
 
-The run's verdict was SIGNOFF FAIL: 26 checks pass, routing is open on top_layer, and clocks failed on one item only, the pending row for clock slew that the run started with, which had nothing left under it (the worst register clock pin read 97.8 ps at typical against 150 ps). With that row removed, `signoff run signoff/satipo.toml --only clocks,routing` on the same build gives clocks PASS and routing OPEN (runs/signoff.rst, ninth run).
+The run's verdict was SIGNOFF FAIL: 26 checks pass, routing is open on top_layer, and clocks failed on one item only, the pending row for clock slew that the run started with, which had nothing left under it (the worst register clock pin read 97.8 ps at typical against 150 ps). With that row removed, `signoff run signoff/satipo.toml --only clocks,routing` on the same build gives clocks PASS and routing OPEN (runs/signoff.rst, ninth run). `signoff run signoff/satipo.toml --release` on the same build gave SIGNOFF FAIL on routing alone, since a release run counts the pending tool row as a failure; 28 checks pass, and its record check compares runs/signoff.csv equal with that build (20 of 20 figures; runs/signoff.rst, ninth run).
 
 The eighth whole run (commit 97b9dc6, 3 h 08 min) gave SIGNOFF OPEN, open only on clock slew (353 ps at 4 pins) and top_layer; the ninth run's commit adds the clock-pin buffers at global route that met the clock slew (runs/closure.rst).
 
