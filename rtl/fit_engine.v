@@ -41,6 +41,8 @@ module fit_engine #(
   output reg [87:0]  rec_data,
   input              rec_ready,
 
+  output reg         job_drop,
+
   output reg         fit_done,
   output reg [9:0]   fit_cycles,
   output             busy
@@ -63,50 +65,60 @@ module fit_engine #(
   reg  [3:0] state;
 
   // job queue
-  // Eight entries hold a waiting bank and a cut bank of every channel, so no
-  // bank event is lost.
-  reg  [7:0] queue [0:7];
-  reg  [2:0] queue_write;
-  reg  [2:0] queue_read;
-  reg  [3:0] queue_level;
+  // Sixteen entries hold the three fits that wait behind a running one and the cut banks of three restarts.
+  // A bank event that still finds the queue full is dropped and counted as a lost record.
+  reg  [7:0] queue [0:15];
+  reg  [3:0] queue_write;
+  reg  [3:0] queue_read;
+  reg  [4:0] queue_level;
 
   wire [7:0] head = queue[queue_read];
-  wire       start_job = (state == S_IDLE) && (queue_level != 4'd0) && !halt_req;
-  wire       push = bank_valid && (queue_level != 4'd8);
+  wire       start_job = (state == S_IDLE) && (queue_level != 5'd0) && !halt_req;
+  wire       queue_full = (queue_level == 5'd16);
+  wire       push = bank_valid && !queue_full;
 
   integer k;
 
   // a waiting bank is not fitted once TABLE_VALID has been clear
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (k = 0; k < 8; k = k + 1) begin
+      for (k = 0; k < 16; k = k + 1) begin
         queue[k] <= 8'd0;
       end
-      queue_write <= 3'd0;
-      queue_read <= 3'd0;
-      queue_level <= 4'd0;
+      queue_write <= 4'd0;
+      queue_read <= 4'd0;
+      queue_level <= 5'd0;
     end else begin
-      for (k = 0; k < 8; k = k + 1) begin
+      for (k = 0; k < 16; k = k + 1) begin
         if (!table_valid && queue[k][7:5] == 3'd0) begin
           queue[k][6] <= 1'b1;
         end
       end
       if (push) begin
         queue[queue_write] <= {bank_flags, bank_count, bank_sel, bank_channel};
-        queue_write <= queue_write + 3'd1;
+        queue_write <= queue_write + 4'd1;
       end
       if (start_job) begin
-        queue_read <= queue_read + 3'd1;
+        queue_read <= queue_read + 4'd1;
       end
-      queue_level <= queue_level + {3'd0, push} - {3'd0, start_job};
+      queue_level <= queue_level + {4'd0, push} - {4'd0, start_job};
     end
   end
 
-  assign busy = (state != S_IDLE) || (queue_level != 4'd0);
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      halt_ack <= 1'b0;
+      job_drop <= 1'b0;
+    end else begin
+      job_drop <= bank_valid && queue_full;
+    end
+  end
+
+  assign busy = (state != S_IDLE) || (queue_level != 5'd0);
+
+  // held in reset, the engine is idle and acknowledges
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halt_ack <= 1'b1;
     end else begin
       halt_ack <= halt_req && (state == S_IDLE);
     end

@@ -42,6 +42,7 @@ module reg_file (
 
   input             adc_drop,
   input             res_drop,
+  input             job_drop,
   input             rec_sent,
   input             fit_done,
   input      [9:0]  fit_cycles,
@@ -211,13 +212,17 @@ module reg_file (
     end
   end
 
+  // a record lost at the job queue and one at the result FIFO can meet in one cycle
+  wire [1:0]  res_drop_step = {1'b0, res_drop} + {1'b0, job_drop};
+  wire [16:0] res_drop_sum = {1'b0, res_drop_count} + {15'd0, res_drop_step};
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_drop_count <= 16'd0;
     end else if (wr_res_drop) begin
-      res_drop_count <= {15'd0, res_drop};
-    end else if (res_drop && (res_drop_count != 16'hFFFF)) begin
-      res_drop_count <= res_drop_count + 16'd1;
+      res_drop_count <= {14'd0, res_drop_step};
+    end else if (res_drop_step != 2'd0) begin
+      res_drop_count <= res_drop_sum[16] ? 16'hFFFF : res_drop_sum[15:0];
     end
   end
 
@@ -234,7 +239,7 @@ module reg_file (
   // interrupt status, an event in the cycle of a clear is kept
   reg        bist_done_q;
   reg [3:0]  irq_status;
-  wire [3:0] irq_events = {res_drop, adc_drop, bist_done && !bist_done_q, rec_sent};
+  wire [3:0] irq_events = {res_drop || job_drop, adc_drop, bist_done && !bist_done_q, rec_sent};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -482,6 +482,7 @@ module satipo_core #(
   wire [9:0]  fit_cycles;
   wire        fit_busy;
   wire        halt_ack_fit;
+  wire        job_drop;
 
   fit_engine #(
     .FIT_MULTS(FIT_MULTS)
@@ -519,6 +520,7 @@ module satipo_core #(
     .rec_valid      (rec_valid),
     .rec_data       (rec_data),
     .rec_ready      (rec_ready),
+    .job_drop       (job_drop),
     .fit_done       (fit_done),
     .fit_cycles     (fit_cycles),
     .busy           (fit_busy)
@@ -618,6 +620,7 @@ module satipo_core #(
     .seed_rd_data     (seed_rd_data),
     .adc_drop         (adc_drop),
     .res_drop         (res_drop),
+    .job_drop         (job_drop),
     .rec_sent         (rec_sent),
     .fit_done         (fit_done),
     .fit_cycles       (fit_cycles),

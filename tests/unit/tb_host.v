@@ -117,6 +117,7 @@ module tb_host;
     .seed_rd_data(seed_rd_data),
     .adc_drop(adc_drop),
     .res_drop(1'b0),
+    .job_drop(1'b0),
     .rec_sent(rec_sent),
     .fit_done(1'b0),
     .fit_cycles(10'd0),
