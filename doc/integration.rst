@@ -242,8 +242,9 @@ Result port
 Each bank of each channel gives one record of 11 bytes, byte 0 first and each field most significant byte first,
 one byte per res_clk period, with res_valid high for all 11 bytes and low for at least one period between records.
 A record therefore takes 72 core cycles, and the four records of a modulation period take 288 of its 2,560 cycles.
-The port has no flow control. The result FIFO holds 8 records, and a record that finds it full is dropped and
-counted in RES_DROP. irq rises with IRQ_STATUS bit 0 when byte 0 of a record is sent (Satipo-DFMI interface,
+The port has no flow control. The result FIFO holds 8 records, the record being sent among them until its last
+byte, and a record that finds it full is dropped and counted in RES_DROP, as is one whose bank finds the fit
+engine's queue of 16 full. irq rises with IRQ_STATUS bit 0 when byte 0 of a record is sent (Satipo-DFMI interface,
 section Result port).
 
 .. list-table::
@@ -255,8 +256,9 @@ section Result port).
      - Content
    * - 0
      - header
-     - bit 7 valid, bit 6 bank cut short, bit 5 table not valid, bit 4 BIST halt, bits 3:2 bank count mod 4,
-       bits 1:0 channel
+     - bit 7 valid, bit 6 bank cut short, bit 5 table not valid, bit 4 BIST halt, bits 3:2 bank count mod 4
+       (advanced with every new bank, the first after a restart included; the first bank after rst_n or RESET
+       bit 1 has count 0), bits 1:0 channel
    * - 1 to 4
      - phi
      - 32 bits, two's complement, unwrapped, LSB 2 pi / 65,536 rad
@@ -296,7 +298,7 @@ All nine macros are tested at once with March C- at 120 MHz, with the background
 accumulators are written through port B and read through port A, the ports that the demodulator uses. The procedure
 is as follows.
 
-1. The host writes 0x0001 to BIST_CTRL (0x03). The write is ignored while STATUS bit 0 is set.
+1. The host writes 0x0001 to BIST_CTRL (0x03), which reads 0. The write is ignored while STATUS bit 0 is set.
 2. The chip stops its functional paths at their next idle point. ADC words are dropped and counted in ADC_DROP,
    TABLE_VALID is cleared, and the banks that overlap the run are sent as invalid records.
 3. The host waits for STATUS bit 1, or for irq with IRQ_MASK bit 1 set, and then reads BIST_RESULT and BIST_CYCLES.
@@ -327,7 +329,7 @@ is as follows.
      - done, as STATUS bit 1
    * - BIST_CYCLES (0x05)
      - 15:0
-     - core cycles of the last run from the start request to done, saturating
+     - core cycles of the last run from the start request to done, saturating; counts up while BIST is busy
    * - IRQ_STATUS (0x09)
      - 1
      - BIST done, cleared by writing 1

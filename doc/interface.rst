@@ -146,6 +146,7 @@ A restart aligns k with the drive index.
 It is armed by a rising edge on sync (synchronized into clk_core), by setting CTRL.RUN, by the end of a reset of the sample index or of the ADC path, by the end of BIST, and by a lost frame (below).
 While a restart is armed, frames are not counted.
 The restart acts at the next wrap of d to 0: the next frame to start at the FIFO output gets k = 0 and opens a new bank.
+The rest of a frame that started before the restart acted is ignored and not counted.
 A bank that a restart cuts short is not fitted.
 This includes a bank whose last frame is still arriving at the FIFO output when the restart is armed: the channels not yet received are cut.
 The forwarded clocks are not disturbed.
@@ -154,6 +155,7 @@ When the adc_dclk edge that captures channel 0 of each frame lies more than 100 
 A rising edge on sync also restarts the modulation.
 At the first count 0 after the synchronized edge, the drive index is set to restart, and at the end of that conversion period d goes to 0 instead of d + 1.
 dac_data then carries the word for d = 0, and the armed restart acts at this wrap.
+Further sync edges before the restart has acted each restart d again, and the restart acts at the wrap that the last of them makes.
 d = 0 therefore starts between 40 and 80 core cycles after the synchronized edge, on a count 0 of the chip's own timebase.
 Chips that share sync start their modulation, and k, within one conversion period of each other.
 The timebase, adc_cnv and dac_clk are not disturbed.
@@ -202,7 +204,7 @@ Records follow each other with res_valid low for at least one res_clk period.
    * - Byte
      - Content
    * - 0
-     - header: bit 7 valid, bit 6 bank cut short, bit 5 table not valid, bit 4 BIST halt, bits 3:2 bank count mod 4, bits 1:0 channel
+     - header: bit 7 valid, bit 6 bank cut short, bit 5 table not valid, bit 4 BIST halt, bits 3:2 bank count mod 4 (advanced with every new bank, the first after a restart included; the first bank after rst_n or RESET bit 1 has count 0), bits 1:0 channel
    * - 1 to 4
      - phi, 32 bits, two's complement, unwrapped, LSB 2 pi / 65536 rad
    * - 5 to 6
@@ -214,8 +216,11 @@ Records follow each other with res_valid low for at least one res_clk period.
 
 An invalid record carries the channel's unchanged seed.
 irq rises with IRQ_STATUS bit 0 when byte 0 of a record is sent.
-The result FIFO holds 8 records.
+Records leave in the order in which their banks end.
+A bank whose last sample is still in the demodulator when a restart is armed may end before, among or after the banks that the restart cuts, and the records of each kind keep channel order.
+The result FIFO holds 8 records, the record being sent among them until its last byte.
 A record that finds it full is dropped, counted in RES_DROP and flagged in IRQ_STATUS bit 3.
+Banks wait for their fits in a queue of 16, and a record is dropped and counted in the same way when its bank finds that queue full, which takes more than three restarts while the fits of one period wait.
 A record leaves the FIFO every 72 core cycles and nothing at the pins stalls it, so the FIFO fills only when banks are cut in quick succession.
 This happens with restarts a few hundred core cycles apart (sync pulses about 1 us apart) and with a restart soon after BIST ends, because the jobs held during BIST leave together.
 
@@ -271,7 +276,7 @@ All registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses 
      - CTRL
      - RW
      - 0x0000
-     - bit 0 RUN: demodulation and fits enabled; bit 1 TABLE_VALID, cleared by hardware when BIST starts
+     - bit 0 RUN: demodulation and fits enabled; clearing it cuts the banks in progress, and banks already complete are still fitted. Bit 1 TABLE_VALID, cleared by hardware when BIST starts
    * - 0x02
      - STATUS
      - R
@@ -281,7 +286,7 @@ All registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses 
      - BIST_CTRL
      - W
      - 0x0000
-     - writing bit 0 as 1 starts BIST; ignored while BIST is busy
+     - writing bit 0 as 1 starts BIST; ignored while BIST is busy. Reads 0
    * - 0x04
      - BIST_RESULT
      - R
@@ -291,12 +296,12 @@ All registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses 
      - BIST_CYCLES
      - R
      - 0x0000
-     - core cycles of the last BIST run, from the halt request to done, saturating
+     - core cycles of the last BIST run, from the halt request to done, saturating; counts up while BIST is busy
    * - 0x06
      - TBL_ADDR
      - RW
      - 0x0000
-     - table pointer: bits 4:0 order (0 to 19), bits 13:5 depth row (0 to 511)
+     - table pointer: bits 4:0 order (0 to 19), bits 13:5 depth row (0 to 511). Orders 20 to 31 hold no entry: a TBL_DATA write there changes nothing, a read returns 0, and the pointer then moves to order 0 of the next row
    * - 0x07
      - TBL_DATA
      - RW
@@ -321,12 +326,12 @@ All registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses 
      - ADC_DROP
      - R
      - 0x0000
-     - ADC words dropped, saturating, cleared by a write
+     - ADC words dropped, saturating, cleared by a write. Every word is counted while BIST holds its halt request, and otherwise each word that arrives with adc_frame low after channel 3, also while RUN is 0 or a restart is armed. No word is counted while RESET bit 0 or bit 1 is set, during BIST as well
    * - 0x0C
      - RES_DROP
      - R
      - 0x0000
-     - result records dropped, saturating, cleared by a write
+     - result records dropped at the result FIFO or the fit queue, saturating, cleared by a write
    * - 0x0D
      - FIT_CYCLES
      - R
@@ -382,7 +387,8 @@ The sequencer's demodulator feed, the demodulator, the fit engine and the table 
 On each accumulator the March writes go through port B and the reads through port A, the ports on which the demodulator writes and reads, so a fault in either port's decoder, driver or sense path is reported against that macro.
 When it ends, BIST_RESULT holds one fail bit per macro and the done bit, STATUS bit 1 and IRQ_STATUS bit 1 are set, and the functional paths restart.
 The table and accumulators hold test data after BIST, so the host must reload the table and set TABLE_VALID again.
-Banks that overlap the BIST run are sent as invalid records.
+Banks that overlap the BIST run are sent as invalid records. A bank that the halt cuts has bits 6 and 4 set, and its bit 5 may have either value.
+BIST takes the same time whether or not RESET bit 1 is set or changed during the run.
 
 Reset
 -----
@@ -400,7 +406,7 @@ Reset
      - the SPI frame logic alone; the register file keeps its contents
      - 100 ns
    * - RESET bit 0
-     - ADC pad registers, frame tracking and both sides of the FIFO; words arriving meanwhile are lost without being counted
+     - ADC pad registers, frame tracking and both sides of the FIFO; the started banks are cut as soon as the bit is set, and words arriving meanwhile are lost without being counted
      - 2 SPI frames (set, then clear)
    * - RESET bit 1
      - sample index, bank state, demodulator, fit engine, seed store (to its reset values) and result port, including a record being sent
@@ -409,6 +415,7 @@ Reset
 rst_n needs 200 ns so that the ADC domain's synchronizer sees at least two adc_dclk edges at 12 MHz.
 Outputs reach their reset values within 20 ns of rst_n falling: dac_data 2048, res_data 0, res_valid 0, spi_miso 0, irq 0.
 adc_cnv, dac_clk and res_clk restart from count 0 with rst_n.
+They are low while rst_n is low and rise for count 0 within four core cycles after it rises.
 While the ADC path is in reset no word is accepted.
 While the sample index is in reset no bank is counted, and its release arms a restart.
 
@@ -431,7 +438,7 @@ Collisions
    * - rst_n pulsed inside an SPI frame
      - the frame is ignored up to the rising edge of spi_csn; spi_miso stays low
    * - SPI write during RESET bit 0 or bit 1
-     - served normally; only the register file serves SPI
+     - served normally; only the register file serves SPI. A seed write while RESET bit 1 is set is lost, because the seed store is held at its reset values
    * - BIST start while BIST is busy
      - ignored
    * - table access during BIST

@@ -87,11 +87,12 @@ whose k = 63 sample is missing when k wraps has its bank closed as cut.
 
 A restart aligns k with d and leaves the timebase alone (R7). It is armed by the synchronized rising edge of sync,
 the rising edge of CTRL.RUN, the release of rst_dsp_n, the end of BIST and a lost frame. While it is armed, frames
-are neither counted nor reported as dropped. Each started bank is closed as cut when the restart is armed, one
+are not counted. Each started bank is closed as cut when the restart is armed, one
 channel per cycle, and the restart acts at the next wrap of d to 0, 13 cycles after it, when the d = 0 frame is
 near the FIFO output. The next frame to start gets k = 0. sync passes through a two-stage synchronizer, and its
 minimum high time of 20 ns spans two clk_core edges and is caught even when one edge falls within the
-metastability window of the first stage. While BIST holds a halt request, each word is dropped and counted.
+metastability window of the first stage. While BIST holds a halt request, each word is dropped, and counted
+while RESET bit 1 is clear.
 
 The synchronized sync edge also restarts d (R14). The request is taken at the next count 0, and for the rest of
 that conversion period the drive table is addressed at 0 instead of d + 1, so the bit-serial product is formed
@@ -158,12 +159,23 @@ values and not to zero, because a zero depth or amplitude makes the LDL^T pivots
 row to 0 to 511, saturates the reciprocal and applies a damping floor, and a singular system therefore gives a
 zero step rather than an overflow.
 
-Jobs wait in an eight-entry queue in the fit engine in the order their banks close, and a fit starts as soon as its
-bank has closed and the engine is free. The queue holds a waiting bank and a cut bank of every channel, because a
-restart or a BIST start can cut four banks while the four of the period before still wait. The four banks of a
-period close within about 30 cycles of each other, and the next four close 2,560 cycles later. The engine must
-therefore start a new fit at least every 640 cycles, counting the observation load of each fit. With all fits at
-640 cycles, the record of channel 3 still leaves about 20 cycles before the period after its bank has passed.
+Jobs wait in a 16-entry queue in the fit engine in the order their banks end, and a fit starts as soon as its
+bank has closed and the engine is free. A restart or a BIST start can cut four banks while fits of the period
+before still wait, and every further restart before those fits end cuts four more, as often as sync pulses come
+(every 120 cycles or so with pulses 1 us apart). No queue covers every such burst. Sixteen entries hold the three
+fits that wait behind a running one and the cut banks of three restarts. A bank that finds the queue full loses
+its record, which is counted in RES_DROP and flagged in IRQ_STATUS bit 3 as a record dropped at a full result
+FIFO, so RES_DROP always equals the records missing at the pins.
+
+The demodulator hands closing and cut banks to the queue one per cycle, a closing bank first, and holds up to four
+cut banks meanwhile. The sequencer reports at most four cut banks per restart, one per cycle, and opens new banks
+only with the next frame, about 40 cycles later, while banks close at most once per sample (10 cycles). The four
+entries are therefore free again before the next cut.
+
+The four banks of a period close within about 30 cycles of each other, and the next four close 2,560 cycles later.
+The engine must therefore start a new fit at least every 640 cycles, counting the observation load of each fit.
+With all fits at 640 cycles, the record of channel 3 still leaves about 20 cycles before the period after its bank
+has passed.
 
 Bessel table and table loader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,13 +508,14 @@ Result port
 ~~~~~~~~~~~
 
 result_port takes 88-bit records (byte 0 in bits 87:80) into an 8-record FIFO and does not stall the fit engine. A
-record that finds the FIFO full is dropped and counted in RES_DROP. Each FIFO entry is clocked only when it is
-written. The serializer sends byte 0 first, one byte per res_clk period, with res_valid high for the 11 bytes and
-low for at least one period after them. res_clk divides clk_core by 6 (high for 3 cycles, low for 3). Its divider
-and the res_data and res_valid registers run from rst_core_n, so RESET bit 1 neither cuts res_clk nor moves the
-data away from its rising edge. res_clk, res_data and res_valid change on the same clk_core edge, from registers
-that stand together beside their pads. A record takes 72 core cycles, and four records use 288 of the 2,560 cycles
-of a period.
+record that finds the FIFO full is dropped and counted in RES_DROP, as is a bank that finds the job queue full
+(Bank completion). The record being sent holds its FIFO entry until its last byte. Each FIFO entry is clocked only
+when it is written. The serializer sends byte 0 first, one byte per res_clk period, with res_valid high for the 11
+bytes and low for at least one period after them. res_clk divides clk_core by 6 (high for 3 cycles, low for 3). Its
+divider and the res_data and res_valid registers run from rst_core_n, so RESET bit 1 neither cuts res_clk nor moves
+the data away from its rising edge. res_clk, res_data and res_valid change on the same clk_core edge, from
+registers that stand together beside their pads. A record takes 72 core cycles, and four records use 288 of the
+2,560 cycles of a period.
 
 Nothing at the pins can slow the serializer, so the FIFO fills only when records leave the fit engine faster than
 one every 72 cycles. A fitted record follows the one before it by at least 421 cycles (fit_cycles at FIT_MULTS = 3),
@@ -734,16 +747,17 @@ of each domain through a two-stage reset_sync, except in the SPI frame logic. Th
 the Satipo-DFMI interface, section Reset. Reset alone, each domain behaves as follows.
 
 * ADC domain (RESET bit 0). The pad registers, both sides of the FIFO and both pointer synchronizers are
-  cleared, and words arriving meanwhile are lost without being counted. The frame timer of the sequencer then
-  sees the lost frames, cuts the started banks and arms a restart, and the end of this reset arms one too, so k
-  is aligned with d again at the next wrap of d.
+  cleared, and words arriving meanwhile are lost without being counted. The sequencer cuts the started banks as
+  soon as the bit is set, and the end of this reset arms a restart, so k is aligned with d again at the next wrap
+  of d.
 * SPI domain (spi_csn high). Only the frame logic is cleared. The register file, the request flags and the
   held registers keep their contents. After rst_n the frame logic stays in reset until spi_csn has been high
   (R15), so the rest of a frame that rst_n cut is ignored.
 * Signal processing on clk_core (RESET bit 1). The sample tracking of mod_sequencer, harm_demod, fit_engine with
   its queue and seed store, and result_port with a record being sent are cleared. res_data and res_valid fall at
   the next rising edge of res_clk. The timebase, the forwarded clocks, reg_file, the SPI handshake, mbist_ctrl and
-  the table keep running. The release arms a restart.
+  the table keep running, and the units in reset acknowledge a BIST halt request, so BIST takes its usual time
+  whatever RESET bit 1 does. The release arms a restart.
 * clk_core as a whole has no reset other than rst_n, because the timebase must not restart.
 
 The data registers below have no reset. Each is written before anything reads it, and it is read only under a
@@ -864,6 +878,7 @@ uses the accumulator ports 8 cycles in 10. A write to BIST_CTRL is therefore a h
 1. mbist_ctrl raises halt_req, clears TABLE_VALID and starts counting BIST_CYCLES.
 2. The sequencer drops and counts each ADC word from then on, the demodulator finishes the sample in flight,
    the fit engine finishes its running fit and the table loader finishes its access. Each then acknowledges.
+   A unit held in reset by RESET bit 1 is idle and acknowledges at once.
 3. The cycle after the combined acknowledge is idle. A_BIST_EN rises in the next cycle, still with no access,
    and the first March write goes out with A_BIST_MEN one cycle later.
 4. After the last read A_BIST_MEN falls, A_BIST_EN falls one cycle later, and three more cycles let the last
@@ -938,8 +953,8 @@ per site.
 Signals use Metal1 to Metal5. A macro blocks Metal1 to Metal4 and can be crossed only horizontally on Metal5, and
 both macro types bring all pins to one edge. The macros therefore stand in a column and in rows whose pin edges
 face their own logic, with 30 um channels along the west, south and north core edges for pad wiring and a 5 um
-halo around each macro. Positions below are in micrometres from the south-west corner of the core, for the
-planning figure S = 1,897 um. flow/floorplan.tcl derives the placed positions from the synthesized S.
+halo around each macro. Positions below are in micrometres from the south-west corner of the core as built
+(2,114.88 by 2,116.80 um). flow/floorplan.tcl derives them from the core size and the macro sizes.
 
 .. list-table::
    :header-rows: 1
@@ -949,10 +964,10 @@ planning figure S = 1,897 um. flow/floorplan.tcl derives the placed positions fr
      - Position
      - Contents
    * - Notch
-     - x and y above 1,265
+     - x above 1,409.8 and y above 1,409.9
      - no cell, signal wire or strap, only fill. Signal layers are obstructed from the notch out to the pads
    * - Bessel column
-     - x 30 to 814, y 561 to 1,867
+     - x 30 to 814, y 780 to 2,087
      - u_bessel_ram_0 at the top to u_bessel_ram_4 at the bottom, each R0 with its pins facing south onto its own
        70 um channel, which holds the wrapper registers and the collar
    * - Fit engine
@@ -965,15 +980,15 @@ planning figure S = 1,897 um. flow/floorplan.tcl derives the placed positions fr
      - along the east edge, below the notch
      - result FIFO and the registers of res_clk, res_data and res_valid by their pads
    * - Accumulators
-     - x 30 to 1,476, y 30 to 424
+     - x 30 to 1,556, y 30 to 544
      - u_accum_ram_0 and u_accum_ram_2 (I) MX facing north, u_accum_ram_1 and u_accum_ram_3 (Q) R0 facing south
-       across a 120 um channel that holds the demodulator lanes. Lane 0 is on the west, 120 um from lane 1, and
+       across a 240 um channel that holds the demodulator lanes. Lane 0 is on the west, 120 um from lane 1, and
        the gap between them is the channel's way north
    * - ADC and BIST
-     - x 30 to 814, y 424 to 561
+     - x 30 to 814, y 544 to 780
      - adc_capture by the west pads, and mbist_ctrl between the accumulator and Bessel channels
    * - South-east
-     - x 1,476 to 1,897, y 30 to 561
+     - x 1,556 to 2,085, y 30 to 780
      - mod_sequencer with the DAC output registers, and clk_rst
 
 The Bessel read bus (320 bits) and the BIST wiring converge where the Bessel channels meet the fit engine, and
@@ -986,11 +1001,10 @@ on its macro's pins, is then moved under its macro. The read words leave each ch
 Power grid
 ----------
 
-VDD and VSS enter through six core supply pads each. A core ring of VDD and VSS, 15 um per net on both TopMetal1
-and TopMetal2, runs in the 40 um between the pads and the core. Straps run in VDD and VSS pairs on TopMetal1
-(vertical) and TopMetal2 (horizontal), 10 um wide at a pair pitch of 100 um. They end at the ring or at a strap
-pair along the two inner edges of the notch, which no strap enters. Rows are fed by Metal1 followpins through via
-stacks at each TopMetal1 strap.
+VDD and VSS enter through six core supply pads each. A core ring of VDD and VSS, 10 um per net with 3 um spacing
+on both TopMetal1 and TopMetal2, runs in the 40 um between the pads and the core. Straps run in VDD and VSS pairs
+on TopMetal1 (vertical) and TopMetal2 (horizontal), 2.2 um wide at a pair pitch of 75.6 um, and end at the ring.
+The notch has no strap. Rows are fed by Metal1 followpins through via stacks at each TopMetal1 strap.
 
 Over each macro, horizontal Metal5 straps cross the vertical Metal4 supply stripes of the macro (VDD!, VDDARRAY!,
 VSS!) and are tied up to TopMetal1. VDD! covers only the band along the pin edge, 39 um deep on a Bessel macro and
@@ -1004,15 +1018,16 @@ workload run. The design is one flat level, and this level takes the whole limit
 Accumulators, 4 x 0.8 x (26.0 + 33.4) pJ x 120 MHz (typical Liberty)       22.8 mW
 Logic, flops and clock tree (estimate)                                     20 mW
 Core current at 1.2 V                                                      36 mA
-Core ring, 2.7 mm between the east and north VDD pads at 0.57 ohm/mm       under 3 mV
-Strap mesh, about 0.2 ohm per square, fed from its edge                    0.5 mV
+Core ring, 2.7 mm between the east and north VDD pads at 0.86 ohm/mm       under 4.5 mV
+Strap mesh, about 0.6 ohm per square, fed from its edge                    1.6 mV
 Via stacks, Metal1 rails and Metal5 macro straps                           under 0.5 mV
-Total, against 36 mV                                                       about 4 mV
+Total, against 36 mV                                                       about 7 mV
 =========================================================================  ===========
 
 The mesh figure is 0.074 I R for a uniformly loaded square fed at its edge, where R is the sheet resistance of
-a strap layer (0.021 ohm for TopMetal1, 0.0145 ohm for TopMetal2) scaled by pitch over width. These figures are
-planning estimates and are replaced by the static IR analysis of the routed design.
+a strap layer (0.021 ohm for TopMetal1, 0.0145 ohm for TopMetal2) scaled by pitch over width, 34 for the built
+straps (0.72 and 0.50 ohm). The ring figure scales the same sheet resistances to 10 um, both layers in parallel.
+These figures are planning estimates. The static IR analysis of the routed design replaces them.
 
 Timing budgets
 --------------
