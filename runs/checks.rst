@@ -35,6 +35,9 @@ The project's own checks and the bad input on which each was seen to fail.
    * - scripts/check_hold_buffers.tcl (make selftest-checks)
      - hold-named buffers added to 8.5% of the cell area
      - FAIL hold_buffers, 8.50% (7.5% passes)
+   * - scripts/check_hold_buffers.tcl (make selftest-checks)
+     - delay cells named as the routed repair names them (eco_hold_<n>) added to 8.5% of the cell area
+     - FAIL hold_buffers, 8.50% with 6,263 eco_hold_<n> cells counted
    * - scripts/check_port_windows.tcl (make selftest-checks)
      - 8 delay cells before pad_dac_data_5 and before pad_res_clk
      - FAIL port_windows slow, 40 port and load cases outside 2.0 ns, dac_data[5] late and every res port early
@@ -109,3 +112,13 @@ tree_delayed expects. `make selftest-checks CHECK_THREADS=4` was then run on the
    PASS selftest tree_no_database: FAIL clock_tree: no database /var/cache/dev5/build/checks/selftest/missing.odb No
 database yet meets the targets, so the check has not been seen to pass. The insertion limit (4.2 ns) was added
 after these runs and has not been seen to fail on its own.
+
+The hold-buffer check counted only repair_timing's hold<n> cells, while the routed repair (flow/eco_hold.tcl, in
+func and in test mode) inserts its delay cells as eco_hold_<n>. It now counts both names and prints each count,
+and the self-test case hold_over_eco adds eco_hold_<n> cells to 8.5%. scripts/selftest_checks.sh was run with two
+threads on the databases of a trial build of commit fb25717 (3_place, 2_pdn and 4_cts), and all 12 cases passed:
+
+.. code-block:: text
+
+   PASS selftest hold_over_eco: FAIL hold_buffers: 6709 hold buffers (446 hold<n>, 6263 eco_hold_<n>; 6709 sg13g2_dlygate4sd3_1), 109555 um2, 8.50% of 1288884 um2 in 77142 standard cells, limit 8.0%
+   PASS selftest hold_under: PASS hold_buffers: 5856 hold buffers (5856 hold<n>, 0 eco_hold_<n>; 5856 sg13g2_dlygate4sd3_1), 95626 um2, 7.50% of 1274955 um2 in 76289 standard cells, limit 8.0%

@@ -20,9 +20,10 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 puts "checking [file tail $database]"
 
-# repair_timing -hold names each buffer it inserts hold<n>
+# repair_timing -hold names each buffer it inserts hold<n>, and the routed repair's delay cells are eco_hold_<n>
 set hold_area 0.0
 set hold_count 0
+set hold_kinds {hold 0 eco_hold 0}
 set hold_masters {}
 set counted {}
 set left_out {}
@@ -41,7 +42,8 @@ foreach inst [$block getInsts] {
     continue
   }
   tally counted $type $area
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(hold)[0-9]+$|^(eco_hold)_[0-9_]+$} [$inst getName] -> repair eco]} {
+    dict incr hold_kinds "$repair$eco"
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters [$master getName]
@@ -73,8 +75,9 @@ if {$hold_count == 0} {
 }
 
 set share [expr {100.0 * $hold_area / $cell_area}]
-set text [format "%d hold buffers (%s), %.0f um2, %.2f%% of %.0f um2 in %d standard cells, limit %.1f%%" \
-  $hold_count [join [lmap {name number} $hold_masters {format "%d %s" $number $name}] ", "] \
+set text [format "%d hold buffers (%d hold<n>, %d eco_hold_<n>; %s), %.0f um2, %.2f%% of %.0f um2 in %d standard cells, limit %.1f%%" \
+  $hold_count [dict get $hold_kinds hold] [dict get $hold_kinds eco_hold] \
+  [join [lmap {name number} $hold_masters {format "%d %s" $number $name}] ", "] \
   $hold_area $share $cell_area $cell_count $limit]
 if {$share >= $limit} {
   puts "FAIL hold_buffers: $text"

@@ -14,7 +14,7 @@ mkdir -p "$out"
 out=$(realpath "$out")
 failures=0
 passes=0
-cases=11
+cases=12
 
 for database in "$placed" "$start" "$tree"; do
   if [ ! -f "$database" ]; then
@@ -64,6 +64,10 @@ expect_failure() {
 if make_case hold_over add_hold_buffers.tcl CASE_IN="$tree" CASE_OUT="$out/hold_over.odb" SHARE=8.5; then
   expect_failure hold_over "^FAIL hold_buffers: [0-9]+ hold buffers .*, 8\.[5-9][0-9]% of" \
     scripts/check_hold_buffers.tcl HOLD_DB="$out/hold_over.odb" && note PASS hold_over "$matched"
+fi
+if make_case hold_over_eco add_hold_buffers.tcl CASE_IN="$tree" CASE_OUT="$out/hold_over_eco.odb" SHARE=8.5 NAMING=eco; then
+  expect_failure hold_over_eco "^FAIL hold_buffers: [0-9]+ hold buffers \([0-9]+ hold<n>, [1-9][0-9]* eco_hold_<n>;.*, 8\.[5-9][0-9]% of" \
+    scripts/check_hold_buffers.tcl HOLD_DB="$out/hold_over_eco.odb" && note PASS hold_over_eco "$matched"
 fi
 if make_case hold_under add_hold_buffers.tcl CASE_IN="$tree" CASE_OUT="$out/hold_under.odb" SHARE=7.5; then
   if env HOLD_DB="$out/hold_under.odb" "$openroad" -exit -no_init scripts/check_hold_buffers.tcl > "$out/hold_under.log" 2>&1; then

@@ -103,8 +103,15 @@ reason = "in test mode the pad reset bypasses the reset synchronizers and is dri
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
+to = ["u_core.u_spi_slave.addr_hold*", "u_core.u_spi_slave.wr_hold*", "u_core.u_spi_slave.*_toggle",
+      "u_core.u_spi_slave.burst_hold"]
+reason = "the held words and request toggles are reset by rst_n without a synchronizer. When rst_n rises, the SPI block flag still holds the frame logic in reset, so header_done, word_half and word_done are low and each register keeps its reset value, even with SCLK running inside a frame"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
 to = ["u_core.u_spi_slave.*"]
-reason = "the SPI frame logic and its held words have no reset synchronizer, because SCLK runs only inside a frame, and a frame starts at least 100 ns after rst_n rises"
+reason = "rst_n reaches the rest of the SPI frame logic only through the frame reset, which the SPI block flag still holds low when rst_n rises, so that logic is released by a later falling edge of spi_csn"
 
 [[crossing]]
 scheme = "reset"
@@ -114,7 +121,7 @@ reason = "chip reset pin, asserted asynchronously and released through a two-sta
 [[crossing]]
 scheme = "reset"
 from = ["u_core.u_reg_file.soft_reset*"]
-reason = "RESET bit 0 holds the ADC side of the FIFO in reset through its own reset synchronizer"
+reason = "RESET bit 0 holds the ADC side of the FIFO in reset through its own reset synchronizer, and RESET bit 1 drives the synchronizer of the DSP reset (rst_dsp_n)"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,5 +1,7 @@
 # puts a delay cell named as hold repair names it in front of the D pin of flops, until they reach SHARE percent
+# NAMING eco gives the routed repair's names (eco_hold_<n>) instead of repair_timing's (hold<n>)
 read_db $::env(CASE_IN)
+set eco_names [expr {[info exists ::env(NAMING)] && $::env(NAMING) == "eco"}]
 set block [ord::get_db_block]
 set share $::env(SHARE)
 set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
@@ -16,7 +18,8 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$cell getWidth]) * [$cell getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold([0-9]+)$} [$inst getName] -> number]} {
+  if {[regexp {^hold([0-9]+)$|^eco_hold_([0-9]+)$} [$inst getName] -> number eco_number]} {
+    set number [expr {$number ne "" ? $number : $eco_number}]
     set hold_area [expr {$hold_area + $area}]
     set index [expr {max($index, $number)}]
   }
@@ -32,7 +35,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [$data getNet]
-  set buffer [odb::dbInst_create $block $master hold[incr index]]
+  incr index
+  set buffer [odb::dbInst_create $block $master [expr {$eco_names ? "eco_hold_$index" : "hold$index"}]]
   set output [odb::dbNet_create $block net_hold$index]
   $data disconnect
   [$buffer findITerm A] connect $net
