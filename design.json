@@ -72,7 +72,10 @@
       "+test=spi",
       "+test=sync",
       "+test=adc",
-      "+test=dac"
+      "+test=dac",
+      "+test=cuts +pulses=2",
+      "+test=cuts +pulses=5",
+      "+test=bist_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1106,15 +1106,23 @@ selected with +test:
 * sync: sync in mid-period, forwarded clock periods checked, the next full period fitted.
 * adc: frames cut short, extra words and ADC_DROP.
 * dac: the drive table against DAC_AMPL.
+* cuts: sync pulses about 1 us apart, the first 80 core cycles after the banks of a period close, so that the cut
+  banks queue behind the fits of that period (two pulses, and five). Every cut bank gives a record at the pins or
+  a count in RES_DROP, IRQ_STATUS bit 3 is set when RES_DROP is not 0, and after two pulses at most one record,
+  the one behind the last fit's, is dropped.
+* bist_reset: BIST requested while RESET bit 1 is set, and requested during channel 0's fit with RESET bit 1 set in
+  the next frame, before the fit ends. Each run ends within 12,000 core cycles of the request with BIST_RESULT,
+  STATUS and IRQ_STATUS as after any other run.
 
 tests/run_bench.sh builds the testbench with RTL_PROBES defined, which adds two checks inside the RTL. The first
-holds the result FIFO's fill level to the bound that the table under Result port gives for the traffic of each
-run (4 for workload and spi, 5 for sync and adc, 8 for resets and bist), fails on a record dropped outside the
-window that the bist run aims at, and prints the largest fill in the run's result line. The second, in the spi
-run, aims a host write of SEED_A(1) at the cycle in which the fit writes channel 1's seed, tries again in later
-periods until the two writes meet, and checks that the host's value stands, as the Satipo-DFMI interface, section
-Collisions, specifies. Sign-off builds the testbench without RTL_PROBES, because the netlists do not have these
-names, so its runs on RTL and netlists check only what is seen at the pins, RES_DROP and IRQ_STATUS bit 3 included.
+holds the result FIFO's fill level to the bound that the table under Result port gives for the traffic of each run
+(4 for workload and spi, 5 for sync and adc, 8 for resets, bist, cuts and bist_reset), fails on a record dropped
+outside the windows that the bist and cuts runs aim at, and prints the largest fill in the run's result line. The
+second, in the spi run, aims a host write of SEED_A(1) at the cycle in which the fit writes channel 1's seed, tries
+again in later periods until the two writes meet, and checks that the host's value stands, as the Satipo-DFMI
+interface, section Collisions, specifies. Sign-off builds the testbench without RTL_PROBES, because the netlists do
+not have these names, so its runs on RTL and netlists check only what is seen at the pins, RES_DROP and IRQ_STATUS
+bit 3 included.
 
 Sign-off uses the signoff command with the limits in signoff/satipo.limits.toml. It also measures the benches'
 coverage of the RTL (90% of lines and branches), which CI runs. The project's own checks cover what it does not

@@ -1945,6 +1945,241 @@ module satipo_tb;
     wait_cycles(100);
   endtask
 
+  // restarts in quick succession
+
+  // Sync pulses about 1 us apart, the first 80 core cycles after the banks of a period close. Each pulse cuts the
+  // four banks that the restart before it opened, so the cut banks queue behind the fits of the closed period.
+  task automatic run_cuts();
+    int pulses = 2;
+    int dropped;
+    int started;
+    int quiet;
+    real closed;
+    logic [15:0] value;
+    void'($value$plusargs("pulses=%d", pulses));
+    bring_up();
+    start_run();
+    load_table();
+    enable_fits();
+    wait_periods(2);
+    spi_write(ADDR_RES_DROP, 16'h0000);
+    spi_write(ADDR_IRQ_STATUS, 16'h0008);
+    expect_read(ADDR_RES_DROP, 16'h0000, 16'hFFFF);
+
+    // first pulse once the period's banks have closed
+    wait_d(60);
+    started = frames_started;
+    while (frames_started == started || frame_started_d != 0)
+      @(frames_started);
+    closed = $realtime;
+    wait_cycles(80);
+    dropped = records_dropped;
+    drops_allowed = 1;
+    pulse_sync(25.0);
+
+    // the next pulses once channel 3 of each new bank's first frame is in
+    for (int i = 1; i < pulses; i++) begin
+      while (sync_due)
+        @(dac_edges);
+      started = frames_started;
+      while (frames_started == started || frame_started_d != 1)
+        @(frames_started);
+      #(200.0);
+      pulse_sync(25.0);
+    end
+    while (sync_due)
+      @(dac_edges);
+
+    // last fit of the closed period
+    while (waiting_before(closed) != 0 && $realtime < closed + 2 * PERIOD_CYCLES * tcore)
+      @(posedge clk_core);
+    if (waiting_before(closed) != 0)
+      fail($sformatf("%0d fitted records of the period closed at %0.1f ns never arrived", waiting_before(closed), closed));
+
+    // The reference fits allow at most two cut banks before a fit from the last result, so fits stop here and
+    // the seeds are written again below. The cut jobs have left the fit engine by the time this write lands.
+    if (pulses > 2)
+      set_ctrl(16'h0001);
+
+    // the cut records follow the last fit back to back, so those still missing once the port is quiet were dropped
+    quiet = 0;
+    while (quiet < 150) begin
+      @(posedge clk_core);
+      quiet = (res_valid === 1'b1) ? 0 : quiet + 1;
+    end
+    for (int i = expected.size() - 1; i >= 0; i--)
+      if (expected[i].droppable) begin
+        records_dropped++;
+        expected.delete(i);
+      end
+    drops_allowed = 0;
+    dropped = records_dropped - dropped;
+
+    // every cut bank gives a record at the pins or a count in RES_DROP
+    spi_read(ADDR_RES_DROP, value);
+    $display("note %s: %0d sync pulses, %0d of %0d cut records missing at the pins, RES_DROP %0d", now_text(), pulses, dropped, 4 * pulses, value);
+    if (int'(value) != dropped)
+      fail($sformatf("RES_DROP %0d with %0d of %0d cut records missing at the pins after %0d sync pulses", value, dropped, 4 * pulses, pulses));
+    if (pulses <= 2 && dropped > 1)
+      fail($sformatf("%0d cut records missing after two sync pulses, only the one behind the last fit's record may find the result FIFO full", dropped));
+    expect_read(ADDR_IRQ_STATUS, (value != 0) ? 16'h0008 : 16'h0000, 16'h0008);
+
+    // fits and records go on
+    wait_periods(2);
+    drain(2);
+    if (pulses > 2) begin
+      enable_fits();
+      wait_periods(2);
+      drain(2);
+    end
+  endtask
+
+  // BIST during RESET bit 1
+
+  localparam real WRITE_BIT_AT = 23 * 2 * SPI_HALF + SPI_HALF;
+  localparam real WRITE_SPACING = 24 * 2 * SPI_HALF + SPI_HALF + SPI_GAP;
+  localparam int BIST_LIMIT = 12000;
+  localparam int MARCH_CYCLES = 10240;
+
+  // The done irq ends the wait. Without it RESET bit 1 is cleared, so that the rest of the run still counts.
+  task automatic finish_bist(input real requested, input string when, output int cycles);
+    bit seen = 0;
+    logic [15:0] status;
+    logic [15:0] result;
+
+    // done within 12,000 core cycles of the request
+    while (!seen && $realtime < requested + BIST_LIMIT * tcore) begin
+      @(posedge clk_core);
+      seen = irq === 1'b1;
+    end
+    if (!seen) begin
+      spi_read(ADDR_STATUS, status);
+      spi_read(ADDR_BIST_RESULT, result);
+      fail($sformatf("BIST not done %0d core cycles after the request %s: STATUS %h, BIST_RESULT %h", BIST_LIMIT, when, status, result));
+      spi_write(ADDR_RESET, 16'h0000);
+      wait_irq(2 * BIST_LIMIT, seen);
+      if (!seen) begin
+        fail("BIST never ended");
+        $finish;
+      end
+      $display("note %s: BIST done %0.0f core cycles after the request, once RESET bit 1 was cleared", now_text(), ($realtime - requested) / tcore);
+    end
+    cycles = int'(($realtime - requested) / tcore);
+    sh_irq_status[1] = 1'b1;
+    bist_busy = 0;
+    m_halt = 0;
+    arm_restart();
+  endtask
+
+  // registers as after any BIST run
+  task automatic check_bist_end(input int cycles, output int reported);
+    logic [15:0] value;
+    expect_read(ADDR_BIST_RESULT, 16'h8000, 16'hFFFF);
+    expect_read(ADDR_STATUS, 16'h0002, 16'h0003);
+    expect_read(ADDR_IRQ_STATUS, 16'h0002, 16'h0002);
+    spi_read(ADDR_BIST_CYCLES, value);
+    reported = value;
+    if (value > BIST_LIMIT)
+      fail($sformatf("BIST_CYCLES %0d, above the limit of %0d", value, BIST_LIMIT));
+    else if (int'(value) > cycles || int'(value) < cycles - 24)
+      fail($sformatf("BIST_CYCLES %0d against %0d core cycles from the request to irq at the pins", value, cycles));
+    spi_write(ADDR_IRQ_STATUS, 16'h0002);
+  endtask
+
+  task automatic run_bist_reset();
+    int cycles;
+    int reported;
+    int guard;
+    int records;
+    int fitted;
+    int fit_length;
+    int record_at;
+    int margin;
+    real reference;
+    real requested;
+    real reset_at;
+    logic [15:0] value;
+    bring_up();
+    spi_write(ADDR_IRQ_MASK, 16'h0002);
+    start_run();
+    load_table();
+    enable_fits();
+    wait_periods(2);
+
+    // request with RESET bit 1 already set
+    wait_d(20);
+    spi_write(ADDR_RESET, 16'h0002);
+    spi_write(ADDR_IRQ_STATUS, 16'h0002);
+    requested = $realtime + WRITE_BIT_AT;
+    spi_write(ADDR_BIST_CTRL, 16'h0001);
+    finish_bist(requested, "with RESET bit 1 set", cycles);
+    check_bist_end(cycles, reported);
+    spi_write(ADDR_RESET, 16'h0000);
+    $display("note %s: BIST with RESET bit 1 set done after %0d core cycles, BIST_CYCLES %0d", now_text(), cycles, reported);
+
+    // fits again
+    load_table();
+    enable_fits();
+    wait_periods(2);
+    spi_write(ADDR_FIT_CYCLES, 16'h0000);
+    wait_periods(1);
+
+    // channel 0's record and the fit length place its fit
+    wait_d(63);
+    reference = $realtime;
+    records = channel_records[0];
+    fitted = valid_records;
+    guard = 0;
+    while (res_valid !== 1'b1 && guard < PERIOD_CYCLES) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    record_at = guard;
+    while (channel_records[0] == records && guard < PERIOD_CYCLES) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    if (channel_records[0] != records + 1 || valid_records != fitted + 1) begin
+      fail("the first record after the banks closed was not channel 0's fit");
+      return;
+    end
+    spi_read(ADDR_FIT_CYCLES, value);
+    fit_length = value;
+
+    // The two writes land 306 core cycles apart, so the request goes in early in channel 0's fit and RESET
+    // bit 1 in its last cycles. The record reaches the pins up to 8 cycles after the fit ends.
+    margin = (fit_length - int'(WRITE_SPACING / tcore) - 8) / 2;
+    if (margin < 20) begin
+      fail($sformatf("a fit of %0d core cycles leaves no room for a BIST request and RESET bit 1 inside it", fit_length));
+      return;
+    end
+    requested = reference + (PERIOD_CYCLES + record_at - fit_length + margin) * tcore;
+    $display("note %s: channel 0's record %0d cycles after d = 63, fits up to %0d cycles, request %0d cycles into the next one",
+             now_text(), record_at, fit_length, margin);
+    if ($realtime > requested - WRITE_BIT_AT) begin
+      fail("no time left to aim the BIST request");
+      return;
+    end
+    #(requested - WRITE_BIT_AT - $realtime);
+
+    // request while channel 0's fit runs, RESET bit 1 before it ends
+    spi_write(ADDR_BIST_CTRL, 16'h0001);
+    reset_at = $realtime + WRITE_BIT_AT;
+    spi_write(ADDR_RESET, 16'h0002);
+    finish_bist(requested, "with RESET bit 1 set while a fit held the halt", cycles);
+    check_bist_end(cycles, reported);
+    spi_write(ADDR_RESET, 16'h0000);
+    $display("note %s: BIST with RESET bit 1 set during the fit done after %0d core cycles, BIST_CYCLES %0d", now_text(), cycles, reported);
+
+    // a fit that ended before RESET bit 1 would have let the March start earlier
+    if (reported < MARCH_CYCLES + int'((reset_at - requested) / tcore) - 8)
+      fail($sformatf("BIST_CYCLES %0d, so the fit no longer held the halt when RESET bit 1 was set %0.0f cycles after the request", reported, (reset_at - requested) / tcore));
+
+    // invalid records until the table is loaded again
+    wait_periods(2);
+    drain(2);
+  endtask
+
   // main
 
   initial begin
@@ -1982,6 +2217,8 @@ module satipo_tb;
       "sync": limit_us = 1500;
       "adc": limit_us = 1200;
       "dac": limit_us = 400;
+      "cuts": limit_us = 1500;
+      "bist_reset": limit_us = 2500;
       default: limit_us = 10;
     endcase
 `ifdef RTL_PROBES
@@ -2008,6 +2245,8 @@ module satipo_tb;
       "sync": run_sync();
       "adc": run_adc();
       "dac": run_dac();
+      "cuts": run_cuts();
+      "bist_reset": run_bist_reset();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(10);

@@ -14,7 +14,10 @@ test=resets,seed=2
 test=spi
 test=sync
 test=adc
-test=dac"
+test=dac
+test=cuts,pulses=2
+test=cuts,pulses=5
+test=bist_reset"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DRTL_PROBES \
   --top-module satipo_tb -Mdir $BUILD \

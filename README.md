@@ -79,7 +79,7 @@ Release 1.0 took its figures from the seventh whole run (commit d6a948b), which 
 Closed:
 
 - The specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst), the reference model (model/) and the RTL of every unit at full size, with FIT_MULTS = 3 set from the first synthesis (runs/synthesis.rst).
-- The top-level testbench (tb/) with eight runs, including directed checks of the review cases R13 to R16, a result FIFO filled from the pins in the bist run (RES_DROP and IRQ_STATUS bit 3), and a BIST run that faults each macro and both ways of port B on each accumulator (runs/bist.rst). The mutant check (26 of 30, 17 of 20 in control logic) and the coverage check (90% of lines and branches) are in CI, as are RTL probes (tests/run_bench.sh) that assert the result FIFO's maximum fill and aim a host seed write at the cycle of a fit's. Unit benches for the fit engine, the datapath units and the host side.
+- The top-level testbench (tb/) with eleven runs, including directed checks of the review cases R13 to R16, a result FIFO filled from the pins in the bist and cuts runs (RES_DROP and IRQ_STATUS bit 3), BIST under RESET bit 1, and a BIST run that faults each macro and both ways of port B on each accumulator (runs/bist.rst). The mutant check (26 of 30, 17 of 20 in control logic) and the coverage check (90% of lines and branches) are in CI, as are RTL probes (tests/run_bench.sh) that assert the result FIFO's maximum fill and aim a host seed write at the cycle of a fit's. Unit benches for the fit engine, the datapath units and the host side.
 - Constraints for func, shift and bist (constraints/), with port budgets against the clock pins as sign-off holds them.
 - Floorplan, scan chains, clock tree, routing with antenna repair, buffers at the clock pins that the global route reads slow, two repairs of the routed database (hold at the capturing pins in func and in test mode, then sizing and buffering under the first one's extraction, run twice), seal ring, fill and GDS, all from make (runs/placement.rst, runs/scan.rst, runs/route.rst, runs/closure.rst).
 - The project's own checks, each seen to fail on a bad input (runs/checks.rst): clock tree skew and insertion (scripts/check_tree.tcl, a register behind 20 buffers read 2.317 ns in its self-test), floorplan, pads and chains (scripts/check_floorplan.tcl), scan shift (scripts/scan_shift.sh, also on the final database by `make scan-final`), four-state simulation after reset (tests/fourstate), hold buffers (scripts/check_hold_buffers.tcl), the 2 ns port windows at 2 pF and 10 pF (scripts/check_port_windows.tcl), the pad list (scripts/pad_list.py) and the drop map (flow/ir_picture.py).
