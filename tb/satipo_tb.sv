@@ -2098,6 +2098,9 @@ module satipo_tb;
     real reference;
     real requested;
     real reset_at;
+    real cleared_at;
+    int frames;
+    int conversions;
     logic [15:0] value;
     bring_up();
     spi_write(ADDR_IRQ_MASK, 16'h0002);
@@ -2109,11 +2112,24 @@ module satipo_tb;
     // request with RESET bit 1 already set
     wait_d(20);
     spi_write(ADDR_RESET, 16'h0002);
+    spi_write(ADDR_ADC_DROP, 16'h0000);
+    cleared_at = $realtime;
+    frames = frames_started;
     spi_write(ADDR_IRQ_STATUS, 16'h0002);
     requested = $realtime + WRITE_BIT_AT;
     spi_write(ADDR_BIST_CTRL, 16'h0001);
     finish_bist(requested, "with RESET bit 1 set", cycles);
     check_bist_end(cycles, reported);
+
+    // ADC words arrived all along, none counted
+    frames = frames_started - frames;
+    conversions = int'(($realtime - cleared_at) / (40 * tcore));
+    if (frames < conversions - 2 || words_in_halt == 0)
+      fail($sformatf("only %0d ADC frames in %0d conversion periods and %0d words during the halt, too few to judge ADC_DROP", frames, conversions, words_in_halt));
+    spi_read(ADDR_ADC_DROP, value);
+    if (value != 0)
+      fail($sformatf("ADC_DROP %0d after BIST, but no word is counted while RESET bit 1 is set, during BIST as well", value));
+    $display("note %s: ADC_DROP %0d after %0d ADC frames under RESET bit 1, %0d words during the halt", now_text(), value, frames, words_in_halt);
     spi_write(ADDR_RESET, 16'h0000);
     $display("note %s: BIST with RESET bit 1 set done after %0d core cycles, BIST_CYCLES %0d", now_text(), cycles, reported);
 
