@@ -203,9 +203,97 @@ proc upsize_overloaded_drivers { report } {
   puts "eco: $kept of [dict size $drivers] overloaded drivers upsized, $buffered buffered"
 }
 
+# clock sinks
+# A leaf net that spans a macro row or the Bessel column is routed round the macros. In a trial build of the rebuilt
+# tree, 28 sinks of such nets read up to 372 ps at typical at sign-off against 150 ps: entries of the fit engine
+# split across the upper accumulator row behind one clock-pin buffer of the global route, and Bessel clock gates of
+# two channels on one leaf. Each sink over 0.15 ns at the slow corner under extraction gets a sg13g2_buf_8 at the
+# centre of its group, the slow sinks of one net within 60 um of each other, so that the long wire drives one buffer
+# input in their stead. Registers that launch an output keep their clock, as the port timing is built on their
+# leaves. The new nets are timed only at the next extraction, which the second pass reads.
+proc buffer_slow_clock_sinks { limit reach } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_registers {}
+  foreach port [all_outputs] {
+    set register [lindex [lindex [launch_path [get_full_name $port]] 2] 0]
+    if {$register != ""} {
+      dict set port_registers [$register getName] 1
+    }
+  }
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] == "sg13g2_slgcp_1"} {
+      set pin [sta::find_pin [$inst getName]/CLK]
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+  set slow {}
+  set worst 0.0
+  foreach pin [dict values $sinks] {
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[dict exists $port_registers [$inst getName]] || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    dict lappend slow [[$iterm getNet] getName] $iterm
+  }
+  puts [format "clock sinks: %d nets with sinks over %.2f ns at the slow corner, worst %.3f ns" \
+    [dict size $slow] $limit $worst]
+
+  set count 0
+  dict for {net_name iterms} $slow {
+    set groups {}
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [$box yMin]
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] seed_x seed_y members
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach * $dbu} {
+          lset groups $index [list $seed_x $seed_y [concat $members [list [list $iterm $x $y]]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list [list $iterm $x $y]]]
+      }
+    }
+    foreach group $groups {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach member [lindex $group 2] {
+        lassign $member iterm x y
+        lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set size [llength $pins]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+        -location [list [expr {double($sum_x) / $size / $dbu}] [expr {double($sum_y) / $size / $dbu}]] \
+        -buffer_name eco_clock_sink_$count -net_name eco_clock_sink_net_$count
+      incr count
+    }
+    puts "clock sinks: [llength $iterms] slow sinks of $net_name in [llength $groups] groups"
+  }
+  puts "clock sinks: $count buffers"
+}
+
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+buffer_slow_clock_sinks 0.15 60
 upsize_failing_cells
 upsize_overloaded_drivers $build_dir/reports/${eco_to}_electrical_before.rpt
 
