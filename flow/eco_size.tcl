@@ -290,11 +290,86 @@ proc buffer_slow_clock_sinks { limit reach } {
   puts "clock sinks: $count buffers"
 }
 
+# capture clocks delayed at the last failing endpoints
+# Sizing cannot mend a path whose launch register sits far behind its own clock. In the build of 8415037,
+# u_accum_ram_1.rd_data[0] stood north of the upper accumulator row behind two clock-pin buffers of the global
+# route and one clock-sink buffer (0.64 ns of clock over its neighbours), and its adds into sum_q[26] to [31] of
+# demodulator lane 0 missed setup by up to 0.47 ns after sizing, while the paths out of those sum registers had
+# over 7 ns to spare. A trial of this step on that build's 6_eco left -0.083 ns with a hold margin of 0.15 ns,
+# which refused the largest delay cell, hence 0.08 ns. Each register that still fails setup after sizing, whose own paths out keep at least out_margin and whose
+# paths in keep at least hold_margin of hold at the fast corner, gets its clock through a delay cell and a
+# sg13g2_buf_8 of its own (one branch per clock net), the smallest delay cell that meets setup being kept.
+proc delay_failing_captures { out_margin hold_margin } {
+  global hold_cells
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # the path ends are read out before any other timing query, which invalidates them
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max 0.0] {
+    lappend endpoints [list [get_property $path endpoint] [get_property [get_property $path endpoint_clock] name]]
+  }
+  set groups {}
+  foreach endpoint $endpoints {
+    lassign $endpoint pin clock
+    set inst [get_cells -quiet -of_objects $pin]
+    if {$inst == "" || $clock != "clk_core" || [get_property $pin lib_pin_name] != "D"} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    set q_pin [get_pins -quiet [get_full_name $inst]/Q]
+    if {$clock_pin == "" || $q_pin == ""} {
+      continue
+    }
+    set out_paths [find_timing_paths -from $q_pin -path_delay max -corner slow]
+    set out_slack [expr {[llength $out_paths] ? [get_property [lindex $out_paths 0] slack] : 1e9}]
+    set hold_slack [min_slack_at $pin]
+    if {$out_slack < $out_margin || ($hold_slack != "" && $hold_slack < $hold_margin)} {
+      puts [format "capture delay: %s left, %.3f ns out, hold %s" [get_full_name $inst] $out_slack $hold_slack]
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $clock_pin]]
+    dict lappend groups $net [list $clock_pin $pin]
+  }
+
+  set count 0
+  dict for {net members} $groups {
+    set clock_pins [lmap member $members {lindex $member 0}]
+    set data_pins [lmap member $members {lindex $member 1}]
+    lassign [[sta::sta_to_db_pin [lindex $clock_pins 0]] getAvgXY] found x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set driver [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $clock_pins -location $location \
+      -buffer_name eco_capture_drive_$count -net_name eco_capture_net_$count]
+    set delay [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [get_pins [get_full_name $driver]/A] \
+      -location $location -buffer_name eco_capture_delay_$count -net_name eco_capture_delay_net_$count]
+    set kept ""
+    foreach master $hold_cells {
+      replace_cell $delay $master
+      set setup [tcl::mathfunc::min {*}[lmap pin $data_pins {max_slack_at $pin}]]
+      set hold [tcl::mathfunc::min {*}[lmap pin $data_pins {set slack [min_slack_at $pin]; expr {$slack == "" ? 1e9 : $slack}}]]
+      if {$hold < $hold_margin && $kept != ""} {
+        replace_cell $delay $kept
+        break
+      }
+      set kept $master
+      if {$setup >= 0.0} {
+        break
+      }
+    }
+    set setup [tcl::mathfunc::min {*}[lmap pin $data_pins {max_slack_at $pin}]]
+    set hold [tcl::mathfunc::min {*}[lmap pin $data_pins {set slack [min_slack_at $pin]; expr {$slack == "" ? 1e9 : $slack}}]]
+    puts [format "capture delay: %d registers on %s behind %s, setup %.3f ns, hold %.3f ns" \
+      [llength $clock_pins] $net [get_property $delay ref_name] $setup $hold]
+    incr count
+  }
+  puts "capture delay: $count branches"
+}
+
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 buffer_slow_clock_sinks 0.15 60
 upsize_failing_cells
+delay_failing_captures 1.0 0.08
 upsize_overloaded_drivers $build_dir/reports/${eco_to}_electrical_before.rpt
 
 # hold under the first repair's extraction
