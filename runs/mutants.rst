@@ -1,8 +1,9 @@
 Bench and mutants
 =================
 
-``signoff run signoff/satipo.toml -j 8 --only lock,design,bench,mutants`` passed on the bench and RTL of this
-landing. Its mutant step took 319 s. The eight runs take about 11 s together in Verilator.
+.ci/run on commit 3447f61, from a clean clone with an empty HOME, ran ``signoff run signoff/satipo.toml -j 6 --only
+lock,design,bench,coverage,mutants`` on the bench and RTL of that commit: all passed, the mutant step in 326 s. The
+eleven runs take about 6 s together in Verilator (tests/run_bench.sh).
 
 .. list-table::
    :header-rows: 1
@@ -14,10 +15,16 @@ landing. Its mutant step took 319 s. The eight runs take about 11 s together in 
      - 26 of 30
      - 26
    * - control logic
-     - 16 of 20
+     - 18 of 20
      - 14
 
-The general draw passes with no margin.
+The general draw passes with no margin. Mutant 97 of the control draw (the ADC drop pulse without its reset) is now
+caught by the bist_reset run, which clears ADC_DROP under RESET bit 1, runs BIST there with ADC words arriving, and
+requires ADC_DROP to read 0 after it, as the Satipo-DFMI interface, section Registers, gives. Its failing line
+(mutants/runs/97.log)::
+
+    BENCH FAIL 377832.8 ns [bist_reset] ADC_DROP 1025 after BIST, but no word is counted while RESET bit 1 is set, during BIST as well
+
 One survivor of an earlier draw (a channel's theta never written back by a fit) is caught since the host seeds carry
 a small theta error, so that a fit from an exact seed cannot hide a lost update.
 
@@ -34,7 +41,7 @@ Survivors
      - one bit of the ADC FIFO's synchronized read pointer inverted
      - shows only when words arrive faster than the FIFO drains them, far beyond a 12 MHz adc_dclk; four extra words
        in a row were tried and did not catch it
-   * - 96
+   * - 100
      - the fit's block shift updated in every state
      - not caught by seeds of four times the amplitude (tried); open
    * - 2
@@ -43,20 +50,15 @@ Survivors
    * - 6
      - a Bessel collar's expected-data parity flop loses its reset
      - the stale value shifts out before a compare uses it
-   * - 98
+   * - 102
      - a Bessel wrapper's read-pending flop loses its reset
      - no output depends on its first value
    * - 26
      - channel 0's seed store clocked on the other edge
      - visible only in a host write in the same cycle as a fit result, which the pins cannot aim at (signoff/pending)
-   * - 110
-     - the BIST controller's clock gate always open
-     - a power-saving enable; the outputs do not change
-   * - 94
-     - the ADC drop pulse loses its reset
-     - shows only with BIST running during a reset of the sample index, which the specification does not define
 
-Mutant 96 is the one survivor that a better test may still catch.
+Mutant 110 (the BIST controller's clock gate always open) was set aside by the check's rule in this run and
+redrawn. Mutant 100 is the one survivor that a better test may still catch.
 
 The sums added in 16-bit halves (commit 724cc07) bring one equivalent mutant: sums_ready without its !fold_valid
 term changes no cycle, because the solver's first sum read issues two cycles after sums_ready rises and the last
