@@ -654,3 +654,65 @@ slew, which the run started with and which had nothing left under it (runs/signo
 The cause stays in the tree: tree and tap nets that cross the accumulator macros still take long detours (the
 tree buffers' inputs are not clock pins and are not held to the limit), and the tree builder does not see the
 macros. A placement of the tree's buffers that avoids crossing a macro would remove the detours themselves.
+
+Clock sinks and capture delays in the routed repair
+---------------------------------------------------
+
+A whole trial build of commit fb25717 (the rebuilt tree, before the RTL fixes of 432eab4) reached GDS with the
+routed repairs at setup +0.020 ns by the flow's extraction, but its sign-off failed clocks on slew at typical:
+28 of 8,088 sinks over 150 ps, the worst 371.75 ps at u_fit_engine.g_entry[1].word_2[12]/CLK. Every one sits on a
+leaf net that the router takes round a macro: fit engine entries on both sides of the upper accumulator row behind
+one clock-pin buffer of the global route (flops 230 um apart, the buffer between them), and the read and collar
+gates of two Bessel channels on one sg13g2_buf_8 leaf. The global-route step had read the worst of them at
+0.285 ns at slow and left them after its second round.
+
+flow/eco_size.tcl now buffers such sinks under extraction (commit 8415037): register clock pins and clock-gate
+CLK pins over 0.15 ns at slow are grouped by net within 60 um, and each group gets a sg13g2_buf_8 at its centre.
+On the trial's 6_eco it found 13 nets (worst 0.554 ns at slow) and inserted 29 buffers. After both passes the
+worst sink read 0.149 ns at slow under the flow's extraction and 0.107 ns at typical
+(u_fit_engine.u_seed_store.g_channel[0].u_channel_gate), against 0.372 ns before.
+
+The build of 8415037 (RTL with the fit queue of 16 and the halt acknowledge in reset) then ended its routed repair
+at -0.438 ns: the partner-side pass of the placement had put u_accum_ram_1.rd_data north of the upper accumulator
+row, away from the macro's pins on its south edge, and rd_data[0] took its clock through two clock-pin buffers of
+the global route and one clock-sink buffer, 0.64 ns after its neighbours::
+
+   0.15    3.22 ^ clkbuf_3_3__f_u_core.u_accum_ram_1.clk_read/X (sg13g2_buf_16)
+   0.27    3.48 ^ clock_pin_buffer_0_228187/X (sg13g2_buf_4)
+   0.21    3.69 ^ clock_pin_buffer_1_128427/X (sg13g2_buf_4)
+   0.16    3.85 ^ eco_clock_sink_228968/X (sg13g2_buf_8)
+   0.00    3.86 ^ u_core.u_accum_ram_1.rd_data[0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+
+Its adds into sum_q[26] to [31] of demodulator lane 0 (captured at 2.80 ns) were the only failing endpoints, and
+sizing could not mend them (-0.425 ns before the first pass, -0.472 ns after it). The paths out of those sum
+registers had 7.3 to 7.5 ns of setup to spare and their paths in 0.37 to 0.47 ns of hold at fast. The routed
+repair therefore delays such capture clocks (commit 3447f61): each register still failing after sizing whose
+paths out keep 1.0 ns and whose paths in keep 0.08 ns of hold gets a branch of its own, a delay cell and a
+sg13g2_buf_8, per clock net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tenth run, slow corner, flow extraction
+     - Worst setup
+     - Worst hold (fast)
+   * - 6_eco before the first pass
+     - -0.425 ns
+     - -0.124 ns
+   * - first pass, after sizing
+     - -0.472 ns
+     -
+   * - first pass, after three capture branches (sd2, sd2, sd1) and hold repair
+     - -0.083 ns (estimate)
+     - +0.030 ns
+   * - 6_eco2 extracted, before the second pass
+     - -0.025 ns
+     - -0.023 ns
+   * - second pass, one more branch (sd1) and hold repair
+     - +0.028 ns (estimate)
+     - +0.032 ns
+
+A trial of the step with a hold margin of 0.15 ns refused sd3 on the worst branch and stopped at -0.083 ns, hence
+0.08 ns. The capture branches add skew by design; they are registers of the offset list in effect, but are not
+listed in the specification's Designed offsets. The cause stays in the placement: the partner-side pass moves a
+macro's read registers away from its pins, which neither the tree nor the global route can mend.
