@@ -194,3 +194,19 @@ shift, saturation and write-back is the structural one, over the 25 stages that 
 yet changed: a register in it adds a cycle to the solve program, so the reference model's cycle count and the
 unit bench's cases change with it. The ninth run's second worst path (the sequencer's sync synchronizer into
 skid_1[15]) is not among the 50.
+
+Tenth run
+---------
+
+The tenth whole run (runs/signoff.rst) built the tree of this flow on the RTL of 432eab4. After the tree, at 4_cts,
+the skew outside the offset list read 0.908 ns at slow (0.455 ns at fast), with setup -0.285 ns and hold +0.008 ns
+at fast. On the final database with the slow SPEF of 6_eco3, make check-tree read 2.227 ns, the latest register at
+4.992 ns against the limit of 4.2 ns::
+
+   tree final slow: outside the offset list 7888 registers, insertion 2.765 mean 3.148 to 4.992 ns, skew 2.227 ns
+   tree final slow: earliest at u_core.u_fit_engine.g_sum[3].even_high[5]$_DFF_PN0_/CLK, latest at u_core.u_accum_ram_1.expect_odd[1]$_DFF_PN0_/CLK
+
+The rise after the tree comes from the clock-pin buffers of the global route and the clock-sink buffers and
+capture delays of the routed repair (runs/closure.rst), which give up skew for clock slew and setup. The latest
+registers are the BIST collar of u_accum_ram_1, placed north of the upper accumulator row across the macro from
+their gate. The row clock_tree on signoff/pending carries these figures.

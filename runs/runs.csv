@@ -76,3 +76,7 @@ second trial (q-row placement pass, kept, and review fixes R17 and R20): 5_grt,3
 lane gap of 200 um (not kept),3,placement,-,-,-,-,-,-,-,-,-
 demodulator region in the channel (not kept),3,placement,-,-,-,-,-,-,-,-,-
 second trial (q-row placement pass, kept, and review fixes R17 and R20): 6_final extracted,3,extraction,-0.836,-16.4,-,-,-,-0.146,-,-,-
+tenth run (RTL 432eab4; flow 3447f61): 4_cts,3,clock tree,-0.285,-0.9,-,-,-,+0.008,-,-,-
+tenth run: 5_grt,3,global route,-0.351,-1.2,-,-,-,-0.267,-,-,-
+tenth run: 6_final extracted,3,extraction,-1.073,-7.7,-,-,-,-0.962,-,-,-
+tenth run: 6_eco3 (flow estimate after the second routed repair),3,routed repair,+0.028,0.0,-,-,-,+0.032,-,-,-
