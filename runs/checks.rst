@@ -122,3 +122,15 @@ threads on the databases of a trial build of commit fb25717 (3_place, 2_pdn and 
 
    PASS selftest hold_over_eco: FAIL hold_buffers: 6709 hold buffers (446 hold<n>, 6263 eco_hold_<n>; 6709 sg13g2_dlygate4sd3_1), 109555 um2, 8.50% of 1288884 um2 in 77142 standard cells, limit 8.0%
    PASS selftest hold_under: PASS hold_buffers: 5856 hold buffers (5856 hold<n>, 0 eco_hold_<n>; 5856 sg13g2_dlygate4sd3_1), 95626 um2, 7.50% of 1274955 um2 in 76289 standard cells, limit 8.0%
+
+On the tenth run's databases, `make check-final NUM_CORES=2 CHECK_THREADS=2` passed every check but clock_tree, and
+all 12 self-test cases passed (selftest_checks: 0 failed)::
+
+   PASS scan_chains: 4 chains of 2038 2038 2038 2037 flops with 5 lockup latches, from adc_data to the scan-out muxes
+   PASS hold_buffers: 1062 hold buffers (544 hold<n>, 518 eco_hold_<n>; 702 sg13g2_dlygate4sd3_1, 294 sg13g2_dlygate4sd1_1, 66 sg13g2_dlygate4sd2_1), 16689 um2, 1.39% of 1202287 um2 in 71403 standard cells, limit 8.0%
+   PASS port_windows slow: 21 ports in 4 load cases, earliest -1.510 ns (dac_data[9], clock 10 pF, data 2 pF), latest +1.579 ns (res_data[3], clock 2 pF, data 10 pF)
+   FAIL clock_tree: skew outside the offset list 2.227 ns at the slow corner, over 0.417 ns
+   FAIL clock_tree: latest register outside the offset list at 4.992 ns at the slow corner, after 4.2 ns
+
+This is the first database on which the insertion limit of check-tree was seen to fail. The 518 eco_hold_<n> cells
+are the routed repair's, which the check counted as 0 before.
