@@ -80,3 +80,4 @@ tenth run (RTL 432eab4; flow 3447f61): 4_cts,3,clock tree,-0.285,-0.9,-,-,-,+0.0
 tenth run: 5_grt,3,global route,-0.351,-1.2,-,-,-,-0.267,-,-,-
 tenth run: 6_final extracted,3,extraction,-1.073,-7.7,-,-,-,-0.962,-,-,-
 tenth run: 6_eco3 (flow estimate after the second routed repair),3,routed repair,+0.028,0.0,-,-,-,+0.032,-,-,-
+tenth run: sign-off (signoff 1.6d; SIGNOFF FAIL on the shift-mode port-register skew; OPEN with the pending list),3,sign-off,+0.028,0.0,+0.529,+0.028,0.0,+0.025,-,0,1205290

@@ -7,85 +7,69 @@ It runs at 120 MHz as one flat level, `satipo`, with nine SRAM macros in a 72-pa
 
 ![routed layout](runs/satipo_route.png)
 
-The specification is doc/plan.rst, the port and register description doc/interface.rst, and the review table doc/design_review.rst.
+The specification is doc/plan.rst, the port and register description doc/interface.rst, the integration manual doc/integration.rst, and the review table doc/design_review.rst.
 
 ## RTL freeze
 
-The RTL was frozen at commit daa6f51. A later change to the RTL needs a reason from a report, a review or a failing test, stated in its commit. Since then it has changed twice: for the review cases R13 to R15 of doc/design_review.rst (lost ADC frames, sync restarting the modulation, rst_n inside an SPI frame), each shown first by a failing test, and in commit 2002ca8 for the fourth run's setup and recovery misses (the solver's operation decoded a cycle ahead, and the reset taken off data registers that a valid qualifies). Commit 724cc07 changed it a third time, for the ninth run's worst path (the 32-bit add of a fit sum, 40 stages, +0.004 ns at slow in runs/timing.rst): the sums are added as 16-bit halves with a held carry (doc/plan.rst, Fit engine, Sums). The outline was frozen with the RTL: the floorplan keeps the 2,835 um die, and a new netlist changes the utilization instead.
+The RTL was frozen at commit daa6f51. A later change to the RTL needs a reason from a report, a review or a failing test, stated in its commit. Since then it has changed four times: for the review cases R13 to R15 of doc/design_review.rst (lost ADC frames, sync restarting the modulation, rst_n inside an SPI frame), each shown first by a failing test; in commit 2002ca8 for the fourth run's setup and recovery misses (the solver's operation decoded a cycle ahead, and the reset taken off data registers that a valid qualifies); in commit 724cc07 for the ninth run's worst path (the fit sums added as 16-bit halves with a held carry, doc/plan.rst, Fit engine, Sums); and in commit 432eab4 for two faults that top-level runs showed at the pins (bank records lost without a count at a full fit queue, and BIST held until RESET bit 1 was cleared): the queue holds 16 jobs and counts a lost bank in RES_DROP, and the fit engine acknowledges a halt while it is held in reset (doc/plan.rst, Bank completion and Memory BIST). The outline was frozen with the RTL: the floorplan keeps the 2,835 um die, and a new netlist changes the utilization instead.
 
-## Toward Release 1.2
+## Result
 
-Main has changed since Release 1.1, and no whole run of it has been made yet, so the table below still gives the ninth run's figures for commit 6a939c7. The changes, each judged at the tree or global route on a trial build of main:
+The figures below are those of the tenth whole run, on commit 111470c (runs/signoff.rst, tenth run). It was built in a fresh clone with an empty build folder and the locked limits in place. The layout stages up to the first routed repair ran from commit 1939745 with 8 threads, and the second routed repair, fill, GDS and views from commit 3447f61 with 12 threads, after the repair gained its clock-sink and capture-delay steps. Commits between them change the testbench, the routed repair and records, and the flow reruns a stage only when the content of its inputs changes, so the layout is the one that 3447f61 builds. `make signoff NUM_CORES=12 FINISH_THREADS=12 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` then ran on commit 111470c, which adds records only.
 
-- the fit sums in 16-bit halves (commit 724cc07): the unit and top-level benches, coverage and mutants pass, and fit cycles are unchanged (425 in the bench workload);
-- the clock tree rebuilt to the specification's clock structure (doc/plan.rst, Clock structure): gate clones by placement patch, a balance of the branches and the designed offsets only, with no delay stages. At 4_cts of the trial build the skew among the registers outside the offset list is 0.792 ns at slow against 2.175 ns before, setup is -0.015 ns against -0.197 ns, and hold buffers are 0.6% of the cell area (runs/clock_tree.rst). The skew target of 0.417 ns is missed after three attempts and is on signoff/pending;
-- `make check-tree`, part of `make check-final`, fails above that skew target;
-- `make correlation` sorts the 100 worst endpoints of the extraction by cause against the global-route estimate (runs/correlation.rst). On the ninth run's layout all 100 trace to one register of the demodulator placed across the upper accumulator row from its partners; on the trial build 49 still run round that row. Of three placement changes against that split, a region and a wider gap between the accumulator columns stopped the placer, and a pass that moves cells to their partners' side of the row is kept: it reads -0.423 ns at 5_grt but -0.836 ns extracted (against -1.020 ns), with 0.81 ns at the worst endpoint;
-- the design review of both changes (doc/design_review.rst, R17 to R20 and the closing paragraphs), with the fixes of R17 to R20 in the flow after the trial build.
+The run's verdict is SIGNOFF FAIL: 27 checks pass, routing is open on top_layer (the 'tool:' row), and clocks failed on one item that the run's pending list did not hold, the port-register skew of clk_core in shift mode at the slow corner (1.756 ns against 1.5 ns). That item now stands on signoff/pending with its cause, and `signoff run signoff/satipo.toml --only clocks,routing` on the same build then gives OPEN on both (runs/signoff.rst, tenth run). make check-final fails on the project's clock_tree row alone.
 
-runs/satipo_place.png is the placement of the second trial (make place on commit a0e0c09; the routed picture above is still the ninth run's).
+The design is not signed off.
 
-Release 1.2's targets (doc/plan.rst) beside Release 1.1's figures:
-
-| target | limit | Release 1.1 (ninth run) | main, trial build |
-|---|---|---|---|
-| setup, func and bist, slow, at sign-off | +0.150 ns or better | +0.004 ns with delay stages in the tree | not yet run to sign-off |
-| skew, clk_core registers outside the offset list, slow | 0.417 ns | 2.175 ns after the tree | 0.792 ns after the tree (4_cts) |
-| 6_final's extraction against the global-route estimate, worst endpoints | within 0.3 ns | -1.455 against -0.225 ns (1.36 ns at the worst endpoint, runs/correlation.rst) | -0.836 against -0.423 ns (0.81 ns at the worst endpoint, second trial); -1.020 against -0.019 ns (1.08 ns) without the placement pass |
-| skew at 6_final, extracted, slow | 0.417 ns | not measured | 1.094 ns (make check-tree) |
-
-## Release 1.1
-
-Release 1.1 takes its figures from the ninth whole run: `make signoff NUM_CORES=8 FINISH_THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` in a fresh clone of commit 6a939c7 with an empty build folder, run once from start to end (2 h 58 min wall clock; runs/signoff.rst, ninth run). Every commit after 6a939c7 changes documents and records only (README, doc/, runs/, signoff/pending); none changes the RTL, the constraints, the flow or the scripts.
-
-Every target of the specification is met in that run (the table below). The design is still not signed off, because SIGNOFF PASS also needs the routing check top_layer, which counts the bond pads' TopMetal2 port shapes as wiring above Metal5: a fault of the check for a padded die, listed on signoff/pending with a reason that starts with 'tool:', with the project's check signal_layers (scripts/check_floorplan.tcl, 0 wires above Metal5) standing in for it (the Tools section below).
-
-The run's verdict was SIGNOFF FAIL: 26 checks pass, routing is open on top_layer, and clocks failed on one item only, the pending row for clock slew that the run started with, which had nothing left under it (the worst register clock pin read 97.8 ps at typical against 150 ps). With that row removed, `signoff run signoff/satipo.toml --only clocks,routing` on the same build gives clocks PASS and routing OPEN (runs/signoff.rst, ninth run). `signoff run signoff/satipo.toml --release` on the same build gave SIGNOFF FAIL on routing alone, since a release run counts the pending tool row as a failure; 28 checks pass, and its record check compares runs/signoff.csv equal with that build (20 of 20 figures; runs/signoff.rst, ninth run).
-
-The eighth whole run (commit 97b9dc6, 3 h 08 min) gave SIGNOFF OPEN, open only on clock slew (353 ps at 4 pins) and top_layer; the ninth run's commit adds the clock-pin buffers at global route that met the clock slew (runs/closure.rst).
-
-Release 1.0 took its figures from the seventh whole run (commit d6a948b), which missed hold by 2 ps at one scan data input, one capacitance limit (342.7 fF) and clock slew (353 ps); the third pass of the second routed repair (since 522c021) and the clock-pin buffers at global route (6a939c7) met them.
-
-## Targets and results
-
-| target | limit | measured (ninth run, commit 6a939c7) |
+| target | limit | measured (tenth run) |
 |---|---|---|
 | fit cycles (longest fit) | 640 | 425 (bench workload) |
 | missed fits | 0 | 0 (bench workload) |
-| BIST cycles | 12,000 | 10,244; every macro and port B of each accumulator reported alone (runs/bist.rst) |
-| logic cells (FIT_MULTS = 3) | 57,000 planned, 96,000 ceiling | 56,237 (73,326 placed cells) |
+| BIST cycles | 12,000 | 10,244; every macro and port B of each accumulator reported alone (runs/bist.rst); BIST under RESET bit 1 ends within the limit (bench run bist_reset) |
+| logic cells (FIT_MULTS = 3) | 57,000 planned, 96,000 ceiling | 55,891 (71,403 standard cells in the final database, make check-final) |
 | die | 8.04 mm2 at most | 2,835 um square (8.037 mm2), L-shaped core in a 2,114.9 by 2,116.8 um box |
-| utilization over the L at placement start | 53% | 53.32% (make check-final) |
-| setup, func and bist, slow corner | 0 or better | +0.004 ns (g_sum[4] accumulator); typical +1.360 ns, fast +1.479 ns; shift +0.825 ns |
-| output budgets | 0 or better | irq +0.696 ns (func, bist, slow); spi_miso in shift +0.825 ns |
-| recovery | 0 or better | +0.956 ns |
-| hold, every mode and corner | 0 or better | +0.031 ns at fast in every mode; +0.059 ns at slow and typical |
-| port-register skew | 500 ps | 0.352 ns at the result port, slow |
-| clock slew | 150 ps at typical | 97.8 ps (u_mod_sequencer.drive_next[5]) |
-| clock skew, clk_core registers | reported | 2.124 ns (sign-off's figure; irq's register is clocked early on purpose) |
-| dac and result windows at 2 and 10 pF (R9) | within 2 ns | -1.459 to +1.583 ns at slow, -0.922 to +0.736 ns at fast (make check-final) |
+| utilization over the L at placement start | 53% | 53.31% (make check-final) |
+| setup, func and bist, slow corner | 0 or better | +0.028 ns (u_fit_engine.land_slot[3] to g_lane[0].jd[17]); typical +1.364 ns, fast +1.484 ns; shift +0.529 ns |
+| output budgets | 0 or better | irq +1.005 ns (func, bist, slow); spi_miso in shift +0.529 ns |
+| recovery | 0 or better | +0.244 ns (func, bist, slow) |
+| hold, every mode and corner | 0 or better | +0.025 ns at fast in every mode (u_harm_demod.u_lane_0.sum_q[31] scan input); +0.139 ns at slow, +0.068 ns at typical |
+| port-register skew | 2% of the period or 300 ps, 3% or 500 ps with macros | 0.192 ns at the result port in func (slow); **1.756 ns in shift at slow against 1.5 ns, missed** (15 BIST collar registers of u_accum_ram_1; signoff/pending) |
+| clock slew | 150 ps at typical | 91.2 ps (u_mod_sequencer.dac_clk) |
+| clock skew, clk_core registers outside the offset list | 0.417 ns (specification, Clock structure) | **2.227 ns on the final database, missed** (0.908 ns after the tree; make check-tree; signoff/pending, clock_tree) |
+| setup margin at sign-off | +0.150 ns (specification, Clock structure) | **+0.028 ns, missed** |
+| extraction against the global-route estimate | within 0.3 ns | **0.722 ns at the worst endpoint, missed** (make correlation; runs/correlation.rst) |
+| dac and result windows at 2 and 10 pF (R9) | within 2 ns | -1.510 to +1.579 ns at slow, -0.946 to +0.731 ns at fast (make check-final) |
 | slew, capacitance, fanout | Liberty's and the SDC's | no miss |
-| DRC (kit deck, density), LVS, antennas | clean | clean, clean (223,905 instances), none |
-| static IR drop | 3% | 0.83% VDD (9.98 mV), 0.79% VSS (9.49 mV) (runs/ir.rst) |
-| power at the bench workload, typical | reported | 70.96 mW, of which macros 22.96 mW |
-| mutants; coverage of lines and branches | 85% and 70% in control; 90% | 26 of 30, 17 of 20; 99.1% and 97.6% |
-| scan | 4 chains within 5% | 2,017, 2,016, 2,016, 2,016 flops with 5 lockup latches; shift of 256 bits a chain passes on the final netlist (runs/scan.rst) |
-| hold buffers | under 8% of cell area | 1.60% (1,173 delay cells) |
+| DRC (kit deck, density), LVS, antennas | clean | clean, clean (221,813 instances), none |
+| static IR drop | 3% | 0.97% VDD (11.7 mV), 0.84% VSS (10.1 mV) |
+| power at the bench workload, typical | reported | 76.79 mW |
+| mutants; coverage of lines and branches | 26 of 30 and 14 of 20 in control; 90% | 26 of 30, 18 of 20; 99.1% and 97.5% |
+| scan | 4 chains within 5% | 2,038, 2,038, 2,038, 2,037 flops with 5 lockup latches; a shift of 256 bits a chain passes on the final netlist (make scan-final) |
+| hold buffers | under 8% of cell area | 1.39% (1,062 delay cells: 544 from repair_timing, 518 from the routed repair) |
 
 ![IR drop](runs/satipo_ir.png)
+
+Earlier releases took their figures from the seventh (Release 1.0) and ninth (Release 1.1) whole runs (runs/signoff.rst).
 
 ## Status
 
 Closed:
 
 - The specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst), the reference model (model/) and the RTL of every unit at full size, with FIT_MULTS = 3 set from the first synthesis (runs/synthesis.rst).
-- The top-level testbench (tb/) with eleven runs, including directed checks of the review cases R13 to R16, a result FIFO filled from the pins in the bist and cuts runs (RES_DROP and IRQ_STATUS bit 3), BIST under RESET bit 1, and a BIST run that faults each macro and both ways of port B on each accumulator (runs/bist.rst). The mutant check (26 of 30, 17 of 20 in control logic) and the coverage check (90% of lines and branches) are in CI, as are RTL probes (tests/run_bench.sh) that assert the result FIFO's maximum fill and aim a host seed write at the cycle of a fit's. Unit benches for the fit engine, the datapath units and the host side.
-- Constraints for func, shift and bist (constraints/), with port budgets against the clock pins as sign-off holds them.
-- Floorplan, scan chains, clock tree, routing with antenna repair, buffers at the clock pins that the global route reads slow, two repairs of the routed database (hold at the capturing pins in func and in test mode, then sizing and buffering under the first one's extraction, run twice), seal ring, fill and GDS, all from make (runs/placement.rst, runs/scan.rst, runs/route.rst, runs/closure.rst).
-- The project's own checks, each seen to fail on a bad input (runs/checks.rst): clock tree skew and insertion (scripts/check_tree.tcl, a register behind 20 buffers read 2.317 ns in its self-test), floorplan, pads and chains (scripts/check_floorplan.tcl), scan shift (scripts/scan_shift.sh, also on the final database by `make scan-final`), four-state simulation after reset (tests/fourstate), hold buffers (scripts/check_hold_buffers.tcl), the 2 ns port windows at 2 pF and 10 pF (scripts/check_port_windows.tcl), the pad list (scripts/pad_list.py) and the drop map (flow/ir_picture.py).
-- Hand-off, built by `make signoff` in the ninth run: the views (`make views`), the timing reports (`make timing-report`, runs/timing.rst), the shift through the final database's chains (runs/scan.rst), the drop map (runs/satipo_ir.png, runs/ir.rst) and the BIST results (runs/bist.rst). The pad list in bond order (doc/pad_list.rst) and the integration manual (doc/integration.rst).
+- The top-level testbench (tb/) with eleven runs, including directed checks of the review cases R13 to R16, a result FIFO filled from the pins in the bist and cuts runs with every lost record counted in RES_DROP, and BIST under RESET bit 1 in the bist_reset run. The mutant check and the coverage check are in CI, as are RTL probes (tests/run_bench.sh) that assert the result FIFO's maximum fill and aim a host seed write at the cycle of a fit's, and unit benches for the fit engine, the datapath units and the host side.
+- Constraints for func, shift and bist (constraints/), with port budgets against the clock pins as sign-off holds them, and a written reason for every crossing and exception (signoff/satipo.toml).
+- Floorplan, scan chains, clock tree (gate clones, balanced branches and designed offsets, doc/plan.rst, Clock structure), routing with antenna repair, buffers at the clock pins that the global route reads slow, and two repairs of the routed database: hold at the capturing pins in func and in test mode, then, twice on the latest extraction, buffers for slow clock sinks, sizing, delayed capture clocks for the registers that sizing cannot mend, and hold again (runs/closure.rst). Seal ring, fill and GDS, all from make.
+- The project's own checks, each seen to fail on a bad input (runs/checks.rst): clock tree skew and insertion (scripts/check_tree.tcl), floorplan, pads and chains (scripts/check_floorplan.tcl), scan shift (scripts/scan_shift.sh, also on the final database by `make scan-final`), four-state simulation after reset (tests/fourstate), hold buffers under both of their names (scripts/check_hold_buffers.tcl), the 2 ns port windows at 2 pF and 10 pF (scripts/check_port_windows.tcl), the pad list (scripts/pad_list.py) and the drop map (flow/ir_picture.py).
+- Hand-off, built by the tenth run: the views (`make views`), the timing reports (`make timing-report`), the shift through the final database's chains, the drop map (runs/satipo_ir.png) and the integration manual's figures (doc/integration.rst).
 
-Open: the routing check top_layer, a fault of the check with signal_layers standing in (its row on signoff/pending starts with 'tool:'), and the project's own row clock_tree, now against the skew target of 0.417 ns outside the offset list (0.837 ns at 4_cts in the second trial of the rebuilt tree; runs/clock_tree.rst). Release 1.2's setup margin (+0.150 ns) and its correlation target (0.3 ns) are not yet met or measured at sign-off (the section Toward Release 1.2 above). No whole run of main has been made since Release 1.1, so the hand-off views, the timing, IR, scan and BIST records and doc/integration.rst describe Release 1.1. `make selftest-checks` passed all 11 cases, the three of check-tree among them, on the second trial's databases (runs/checks.rst).
+Open:
+
+- The routing check top_layer, a fault of the check, with signal_layers standing in (its row on signoff/pending starts with 'tool:').
+- The port-register skew of clk_core in shift mode (1.756 ns against 1.5 ns at slow). The BIST collar of u_accum_ram_1 stands north of the upper accumulator row, across the macro from its clock gate, and is clocked late through the clock-pin buffers that keep its slew under the limit. Its paths meet setup and hold in every mode and corner.
+- The specification's clock-structure targets: skew of 0.417 ns (2.227 ns at the final database, the project's row clock_tree on signoff/pending), the latest register at 4.2 ns (4.992 ns), a setup margin of +0.150 ns (+0.028 ns), and extraction within 0.3 ns of the global-route estimate (0.722 ns).
+- These misses share one cause, the placement pass that moves cells to their partners' side of the upper accumulator row (flow/place.tcl). It puts u_accum_ram_1's read and collar registers north of the row, away from the macro's pins and clock (runs/closure.rst, runs/correlation.rst). It has not been changed in this run.
+- Review row R18 (tree buffers left without a load after the macro crossings) is open.
+- runs/timing.rst, runs/scan.rst, runs/ir.rst and runs/bist.rst give the ninth run's reports in detail. The tenth run's figures stand in this README, runs/signoff.rst and doc/integration.rst.
 
 ## Tools
 
