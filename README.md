@@ -67,7 +67,7 @@ Open:
 - The routing check top_layer, a fault of the check, with signal_layers standing in (its row on signoff/pending starts with 'tool:').
 - The port-register skew of clk_core in shift mode (1.756 ns against 1.5 ns at slow). The BIST collar of u_accum_ram_1 stands north of the upper accumulator row, across the macro from its clock gate, and is clocked late through the clock-pin buffers that keep its slew under the limit. Its paths meet setup and hold in every mode and corner.
 - The specification's clock-structure targets: skew of 0.417 ns (2.227 ns at the final database, the project's row clock_tree on signoff/pending), the latest register at 4.2 ns (4.992 ns), a setup margin of +0.150 ns (+0.028 ns), and extraction within 0.3 ns of the global-route estimate (0.722 ns).
-- These misses share one cause, the placement pass that moves cells to their partners' side of the upper accumulator row (flow/place.tcl). It puts u_accum_ram_1's read and collar registers north of the row, away from the macro's pins and clock (runs/closure.rst, runs/correlation.rst). It has not been changed in this run.
+- The skew, port-skew and correlation misses share one cause, the placement pass that moves cells to their partners' side of the upper accumulator row (flow/place.tcl). It puts u_accum_ram_1's read and collar registers north of the row, away from the macro's pins and clock (runs/closure.rst, runs/correlation.rst). It has not been changed in this run. The setup margin is set by the fit engine's land_slot[3] to the lanes' jd and j registers (36 to 38 stages).
 - Review row R18 (tree buffers left without a load after the macro crossings) is open.
 - runs/timing.rst, runs/scan.rst, runs/ir.rst and runs/bist.rst give the ninth run's reports in detail. The tenth run's figures stand in this README, runs/signoff.rst and doc/integration.rst.
 
