@@ -65,11 +65,44 @@ dict for {index collar} $collars {
   puts "bessel channel $index: [dict size $members] collar cells"
 }
 
+# accumulator wrappers on their macros' pin side
+# The I row faces north and the Q row south, both into the demodulator channel. Global placement pulls part of a
+# Q-row wrapper (read data, write data and the BIST collar) north of its macro, towards the fit engine and the
+# BIST strip that read it, so the collar's clock net and the read-modify-write path cross the macro: in the tenth
+# run 35 cells of u_accum_ram_1 lay north of it, and its collar registers were clocked up to 1.76 ns after the
+# mean in shift mode. Wrapper cells on the far side of their macro are moved to the pin side, at their x within
+# the macro's width, and detailed placement legalises them.
+set accum_keep {}
+foreach index {0 1 2 3} {
+  set macro [$block findInst u_core.u_accum_ram_$index.u_macro]
+  set box [$macro getBBox]
+  set facing_north [expr {[$macro getOrient] == "MX"}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match u_core.u_accum_ram_$index.* [$inst getName]] || $inst == $macro} {
+      continue
+    }
+    dict set accum_keep $inst 1
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+    if {$facing_north && $y + [$master getHeight] <= [$box yMin]} {
+      $inst setLocation $x [expr {[$box yMax] + $halo}]
+      incr moved
+    } elseif {!$facing_north && $y >= [$box yMax]} {
+      $inst setLocation $x [expr {[$box yMin] - $halo - [$master getHeight]}]
+      incr moved
+    }
+  }
+  puts "accumulator $index: $moved wrapper cells moved to the pin side"
+}
+
 # logic across the q row
 # The q row of accumulators stands between the demodulator channel and the fit engine, and a macro leaves no
 # vertical layer, so a net with pins on both sides runs round the row's end (the trial of the rebuilt tree: 49 of
 # the 100 worst extracted endpoints, up to 1.08 ns worse than the global-route estimate). A cell within 150 um of
-# the row whose partners lie mostly on the other side is moved across, three times over.
+# the row whose partners lie mostly on the other side is moved across, three times over. The wrapper cells just
+# placed stay.
 set q_boxes {}
 foreach index {1 3} {
   lappend q_boxes [[$block findInst u_core.u_accum_ram_$index.u_macro] getBBox]
@@ -81,7 +114,7 @@ for {set round 0} {$round < 3} {incr round} {
   set moved 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isCore] || [$inst isFixed]} {
+    if {![$master isCore] || [$inst isFixed] || [dict exists $accum_keep $inst]} {
       continue
     }
     lassign [$inst getLocation] x y
