@@ -673,8 +673,8 @@ worst sink read 0.149 ns at slow under the flow's extraction and 0.107 ns at typ
 (u_fit_engine.u_seed_store.g_channel[0].u_channel_gate), against 0.372 ns before.
 
 The build of 8415037 (RTL with the fit queue of 16 and the halt acknowledge in reset) then ended its routed repair
-at -0.438 ns: the partner-side pass of the placement had put u_accum_ram_1.rd_data north of the upper accumulator
-row, away from the macro's pins on its south edge, and rd_data[0] took its clock through two clock-pin buffers of
+at -0.438 ns: global placement had put u_accum_ram_1.rd_data north of the upper accumulator row (first written
+here as the partner-side pass's doing; that pass moved 7 other cells, see Accumulator wrappers on the pin side), away from the macro's pins on its south edge, and rd_data[0] took its clock through two clock-pin buffers of
 the global route and one clock-sink buffer, 0.64 ns after its neighbours::
 
    0.15    3.22 ^ clkbuf_3_3__f_u_core.u_accum_ram_1.clk_read/X (sg13g2_buf_16)
@@ -714,5 +714,46 @@ sg13g2_buf_8, per clock net.
 
 A trial of the step with a hold margin of 0.15 ns refused sd3 on the worst branch and stopped at -0.083 ns, hence
 0.08 ns. The capture branches add skew by design; they are registers of the offset list in effect, but are not
-listed in the specification's Designed offsets. The cause stays in the placement: the partner-side pass moves a
-macro's read registers away from its pins, which neither the tree nor the global route can mend.
+listed in the specification's Designed offsets. The cause stays in the placement: global placement put a macro's
+read registers away from its pins, which neither the tree nor the global route can mend (Accumulator wrappers on
+the pin side).
+
+Accumulator wrappers on the pin side
+------------------------------------
+
+A script over the tenth run's 3_place.odb listed, for each accumulator, the wrapper cells
+(u_core.u_accum_ram_N.*) on the far side of the macro from its pins: none for u_accum_ram_0, 2 and 3, and 35 for
+u_accum_ram_1 (the read data rd_data, write data and the BIST collar: test_addr_q, test_wr_q, expect_odd,
+expect_even, cmp_stage, bist_fail), north of the macro, whose pins face south into the demodulator channel. Their
+clock net and the read-modify-write path crossed the 703 um macro. The partner-side pass across the q row had moved
+7 cells in that run, none of them in the wrapper; the same placement with the wrapper's cells and every cell on a
+macro pin's net kept out of the pass (commit 3ba162c, not kept) still had the 35 cells north, so global placement
+puts them there.
+
+Commit d5d50b0 moves each wrapper cell on the far side of its macro to the pin side after global placement, at its
+x within the macro's width, ahead of the partner-side pass, which then leaves them. In the eleventh run it moved
+the 35 cells of u_accum_ram_1 and no other, and the pass moved 15 cells in its first round. A trial with the pass
+left out (3 rounds set to 0) gave the same tree figures to the picosecond and a legalised HPWL 0.01% larger, so the
+pass is kept as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (slow corner, func)
+     - Tenth run
+     - Eleventh run
+   * - 4_cts: skew outside the offset list
+     - 0.908 ns
+     - 0.903 ns
+   * - 4_cts: setup, hold (shift setup)
+     - -0.285, +0.060 ns (+0.698 ns)
+     - -0.261, +0.096 ns (+0.818 ns)
+   * - 5_grt before repair
+     - -2.440 ns, TNS -65.4 ns
+     - -2.883 ns, TNS -72.7 ns
+   * - 5_grt after repair
+     - -0.351 ns, TNS -1.2 ns, hold -0.267 ns
+     - -0.235 ns, TNS -1.0 ns, hold -0.329 ns
+   * - 6_final extracted
+     - -1.073 ns, TNS -7.7 ns, hold -0.962 ns
+     - -0.636 ns, TNS -23.0 ns, hold -0.069 ns

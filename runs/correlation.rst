@@ -237,7 +237,8 @@ Tenth run
 `make correlation NUM_CORES=1` on the tenth run's build (runs/signoff.rst) read -0.351 ns at 5_grt and -1.073 ns
 at 6_final's extraction, 0.722 ns at the worst endpoint (u_harm_demod.u_lane_0.sum_q[28]) against the
 specification's 0.3 ns. The worst ten endpoints are all sums of demodulator lane 0 fed from u_accum_ram_1.rd_data,
-which the partner-side pass of the placement put north of the upper accumulator row; their net runs 1,268 um
+which global placement put north of the upper accumulator row (the partner-side pass, first named here, moved 7
+other cells); their net runs 1,268 um
 round the macro in a box of 289 um.
 
 .. code-block:: text
@@ -249,5 +250,5 @@ round the macro in a box of 289 um.
    logic                         53   -0.043    -0.275
    all                          100   -0.185    -1.919
 
-The pass that moves cells to their partners' side of the row takes a macro's read registers away from its pins;
-on this netlist that costs more than it gains. It is not changed in this run.
+Global placement takes a macro's read registers away from its pins; the partner-side pass, first named here as the
+cause, moved 7 other cells. runs/closure.rst (Accumulator wrappers on the pin side) has the change that followed.
