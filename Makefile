@@ -30,10 +30,10 @@ ci:
 include flow/route.mk
 
 # layout to GDS from the repaired routed database
-# ECO_SIZE=2 (the default) runs the second routed repair (flow/eco_size.tcl) twice, the second time on the first
-# pass's extraction; ECO_SIZE=1 runs it once, ECO_SIZE=0 leaves it out
-ECO_SIZE ?= 2
-ROUTED = $(if $(filter 2,$(ECO_SIZE)),6_eco3,$(if $(filter 1,$(ECO_SIZE)),6_eco2,6_eco))
+# ECO_SIZE=3 (the default) runs the second routed repair (flow/eco_size.tcl) three times, each time on the
+# previous pass's extraction; ECO_SIZE=2 and 1 run it twice and once, ECO_SIZE=0 leaves it out
+ECO_SIZE ?= 3
+ROUTED = $(if $(filter 0,$(ECO_SIZE)),6_eco,$(word $(ECO_SIZE),6_eco2 6_eco3 6_eco4))
 FINISH_DB = $(ROUTE_DIR)/$(ROUTED).odb
 include flow/finish.mk
 include flow/views.mk

@@ -79,6 +79,18 @@ $(ROUTE_DIR)/6_eco3.spef: $(ROUTE_DIR)/6_eco3.odb
 	  | tee $(ROUTE_DIR)/extract_6_eco3.log
 	@test -f $@ -a $@ -nt $<
 
+# a third time on the extraction of 6_eco3: the eleventh run's 6_eco3 read -0.007 ns at one endpoint under its own
+# extraction and sign-off's, where the second pass had estimated +0.025 ns; in the flow with ECO_SIZE=3
+$(ROUTE_DIR)/6_eco4.odb: $(ROUTE_DIR)/eco_size.inputs $(ROUTE_DIR)/6_eco3.spef
+	$(ROUTE_ENV) ECO_FROM=6_eco3 ECO_TO=6_eco4 $(OPENROAD) -exit -no_init flow/eco_size.tcl 2>&1 \
+	  | tee $(ROUTE_DIR)/eco_size4.log
+	@test -f $@ -a $@ -nt $<
+
+$(ROUTE_DIR)/6_eco4.spef: $(ROUTE_DIR)/6_eco4.odb
+	$(ROUTE_ENV) EXTRACT_DB=$(abspath $<) $(OPENROAD) -exit -no_init flow/extract.tcl 2>&1 \
+	  | tee $(ROUTE_DIR)/extract_6_eco4.log
+	@test -f $@ -a $@ -nt $<
+
 timing-eco2: $(ROUTE_DIR)/6_eco2.spef
 	$(call timing_tree_of,$(ROUTE_DIR)/6_eco2.odb)
 
