@@ -14,6 +14,21 @@ register holds exactly the bit of the macro at fault, so a fail reported against
 a bench failure. BIST_CYCLES must also agree with the cycles seen at the pins, and a corrupted run must take the
 clean run's cycles within 2.
 
+Eleventh run
+------------
+
+The eleventh run's sign-off (runs/signoff.rst) ran the bist run on the RTL (bench) and on the synthesized and the
+final netlist (gatesim, four start states each). All nine passed, and each printed the same 19 BIST_RESULT lines and
+the bist_cycles figure, identical (compared with diff) to the sixth run's lines listed below: 10,244 cycles for the
+clean run and for each of the 17 fault runs, 10,414 in mid-traffic. The bench's bist_reset run, on the RTL only,
+printed::
+
+    note 380382.8 ns: BIST with RESET bit 1 set done after 10256 core cycles, BIST_CYCLES 10248
+    note 811392.6 ns: BIST with RESET bit 1 set during the fit done after 10561 core cycles, BIST_CYCLES 10552
+
+so a BIST requested under RESET bit 1, and one whose halt a running fit holds when RESET bit 1 is set, end within
+the 12,000 cycles of the requirements.
+
 Seventh run (Release 1.0)
 -------------------------
 

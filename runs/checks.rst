@@ -134,3 +134,16 @@ all 12 self-test cases passed (selftest_checks: 0 failed)::
 
 This is the first database on which the insertion limit of check-tree was seen to fail. The 518 eco_hold_<n> cells
 are the routed repair's, which the check counted as 0 before.
+
+In the eleventh run's make signoff (runs/signoff.rst), make check-final on the final database passed every check but
+clock_tree, all 12 self-test cases passed (selftest_checks: 0 failed), and the four-state simulation and its
+self-test passed::
+
+   PASS utilization: 53.31% over the L at the start of placement (2_pdn.odb), 53% planned
+   PASS signal_layers: 71296 routed nets, 0 wires above Metal5
+   PASS scan_chains: 4 chains of 2038 2038 2038 2037 flops with 5 lockup latches, from adc_data to the scan-out muxes
+   PASS hold_buffers: 513 hold buffers (384 hold<n>, 129 eco_hold_<n>; 389 sg13g2_dlygate4sd3_1, 95 sg13g2_dlygate4sd1_1, 29 sg13g2_dlygate4sd2_1), 8152 um2, 0.68% of 1193055 um2 in 70826 standard cells, limit 8.0%
+   PASS port_windows slow: 21 ports in 4 load cases, earliest -1.476 ns (dac_data[6], clock 10 pF, data 2 pF), latest +1.579 ns (res_data[3], clock 2 pF, data 10 pF)
+   PASS port_windows fast: 21 ports in 4 load cases, earliest -0.921 ns (dac_data[6], clock 10 pF, data 2 pF), latest +0.731 ns (res_data[3], clock 2 pF, data 10 pF)
+   FAIL clock_tree: skew outside the offset list 1.654 ns at the slow corner, over 0.417 ns
+   FAIL clock_tree: latest register outside the offset list at 4.415 ns at the slow corner, after 4.2 ns

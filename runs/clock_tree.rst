@@ -210,3 +210,19 @@ The rise after the tree comes from the clock-pin buffers of the global route and
 capture delays of the routed repair (runs/closure.rst), which give up skew for clock slew and setup. The latest
 registers are the BIST collar of u_accum_ram_1, placed north of the upper accumulator row across the macro from
 their gate. The row clock_tree on signoff/pending carries these figures.
+
+Eleventh run
+------------
+
+The eleventh whole run (runs/signoff.rst) built the same tree after the accumulator wrappers were moved to their
+macros' pin side (runs/closure.rst). At 4_cts the skew outside the offset list read 0.903 ns at slow (0.419 ns at
+fast). On the final database with the slow SPEF of 6_eco4, make check-tree read 1.654 ns, the latest register at
+4.415 ns against the limit of 4.2 ns::
+
+   tree final slow: outside the offset list 7888 registers, insertion 2.761 mean 3.041 to 4.415 ns, skew 1.654 ns
+   tree final slow: earliest at u_core.u_bessel_ram_0.lane_q[3]$_DFF_PN0_/CLK, latest at u_core.u_bessel_ram_0.wen_q$_DFF_PN0_/CLK
+
+The BIST collar of u_accum_ram_1 is no longer the latest; the latest register is now a write-enable register of
+u_bessel_ram_0, and the rise after the tree still comes from the clock-pin buffers of the global route and the
+clock-sink buffers and capture delays of the routed repair. The row clock_tree on signoff/pending carries these
+figures.

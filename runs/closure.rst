@@ -673,9 +673,10 @@ worst sink read 0.149 ns at slow under the flow's extraction and 0.107 ns at typ
 (u_fit_engine.u_seed_store.g_channel[0].u_channel_gate), against 0.372 ns before.
 
 The build of 8415037 (RTL with the fit queue of 16 and the halt acknowledge in reset) then ended its routed repair
-at -0.438 ns: global placement had put u_accum_ram_1.rd_data north of the upper accumulator row (first written
-here as the partner-side pass's doing; that pass moved 7 other cells, see Accumulator wrappers on the pin side), away from the macro's pins on its south edge, and rd_data[0] took its clock through two clock-pin buffers of
-the global route and one clock-sink buffer, 0.64 ns after its neighbours::
+at -0.438 ns: global placement had put u_accum_ram_1.rd_data north of the upper accumulator row (first written here
+as the partner-side pass's doing; that pass moved 7 cells, see Accumulator wrappers on the pin side), away from the
+macro's pins on its south edge, and rd_data[0] took its clock through two clock-pin buffers of the global route and
+one clock-sink buffer, 0.64 ns after its neighbours::
 
    0.15    3.22 ^ clkbuf_3_3__f_u_core.u_accum_ram_1.clk_read/X (sg13g2_buf_16)
    0.27    3.48 ^ clock_pin_buffer_0_228187/X (sg13g2_buf_4)
@@ -726,9 +727,9 @@ A script over the tenth run's 3_place.odb listed, for each accumulator, the wrap
 u_accum_ram_1 (the read data rd_data, write data and the BIST collar: test_addr_q, test_wr_q, expect_odd,
 expect_even, cmp_stage, bist_fail), north of the macro, whose pins face south into the demodulator channel. Their
 clock net and the read-modify-write path crossed the 703 um macro. The partner-side pass across the q row had moved
-7 cells in that run, none of them in the wrapper; the same placement with the wrapper's cells and every cell on a
-macro pin's net kept out of the pass (commit 3ba162c, not kept) still had the 35 cells north, so global placement
-puts them there.
+7 cells in that run. The same placement with the wrapper's cells and every cell on a macro pin's net kept out of
+the pass (a trial of flow/place.tcl, not committed) still had the same 35 cells north, so global placement puts
+them there.
 
 Commit d5d50b0 moves each wrapper cell on the far side of its macro to the pin side after global placement, at its
 x within the macro's width, ahead of the partner-side pass, which then leaves them. In the eleventh run it moved
@@ -757,3 +758,25 @@ pass is kept as it stands.
    * - 6_final extracted
      - -1.073 ns, TNS -7.7 ns, hold -0.962 ns
      - -0.636 ns, TNS -23.0 ns, hold -0.069 ns
+   * - 6_eco extracted (after the first routed repair)
+     - -0.425 ns
+     - -0.570 ns, TNS -3.0 ns, hold +0.008 ns (fast)
+   * - 6_eco2 extracted
+     - -0.025 ns
+     - -0.258 ns, hold -0.025 ns (fast)
+   * - 6_eco3 extracted
+     - +0.028 ns (its sign-off)
+     - -0.007 ns, hold +0.010 ns (fast)
+   * - 6_eco4 extracted (third pass)
+     - no third pass
+     - +0.025 ns, hold +0.010 ns (fast)
+
+The routed repair's first pass put 17 clock-sink buffers and 3 capture branches on demodulator lane 0, the second
+kept 1 of 38 sizes and added 4 capture branches, and its estimate of +0.025 ns missed 6_eco3's extraction by
+32 ps: one endpoint, u_accum_ram_1.rd_data[0] to lane 0's sum_q[22], read -0.007 ns there and at sign-off (the
+whole sign-off of 6_eco3 failed slack on it alone; its clocks check passed 27 of 27, with the shift-mode port skew
+met). Commit 0117d81 runs the pass a third time, on 6_eco3's extraction (ECO_SIZE=3, the default): it kept none of
+6 sizes and gave sum_q[22] a capture branch of its own (sg13g2_dlygate4sd1_1, estimate +0.307 ns at that
+endpoint), and 6_eco4's extraction reads +0.025 ns at slow and +0.010 ns of hold at fast. Hold at
+u_harm_demod.u_lane_0.sum_q[30] stays at +0.008 ns in the flow's estimate, under the repair's 0.03 ns target: its
+smallest delay cell would leave 0.053 ns of setup, which the repair refuses.

@@ -234,12 +234,11 @@ the placer here does not survive, and neither was tried.
 Tenth run
 ---------
 
-`make correlation NUM_CORES=1` on the tenth run's build (runs/signoff.rst) read -0.351 ns at 5_grt and -1.073 ns
-at 6_final's extraction, 0.722 ns at the worst endpoint (u_harm_demod.u_lane_0.sum_q[28]) against the
-specification's 0.3 ns. The worst ten endpoints are all sums of demodulator lane 0 fed from u_accum_ram_1.rd_data,
-which global placement put north of the upper accumulator row (the partner-side pass, first named here, moved 7
-other cells); their net runs 1,268 um
-round the macro in a box of 289 um.
+`make correlation NUM_CORES=1` on the tenth run's build (runs/signoff.rst) read -0.351 ns at 5_grt and -1.073 ns at
+6_final's extraction, 0.722 ns at the worst endpoint (u_harm_demod.u_lane_0.sum_q[28]) against the specification's
+0.3 ns. The worst ten endpoints are all sums of demodulator lane 0 fed from u_accum_ram_1.rd_data, which global
+placement put north of the upper accumulator row (the partner-side pass, first named here, moved 7 cells); their net
+runs 1,268 um round the macro in a box of 289 um.
 
 .. code-block:: text
 
@@ -251,4 +250,29 @@ round the macro in a box of 289 um.
    all                          100   -0.185    -1.919
 
 Global placement takes a macro's read registers away from its pins; the partner-side pass, first named here as the
-cause, moved 7 other cells. runs/closure.rst (Accumulator wrappers on the pin side) has the change that followed.
+cause, moved 7 cells. runs/closure.rst (Accumulator wrappers on the pin side) has the change that followed.
+
+Eleventh run
+------------
+
+The commands of `make correlation`, with NUM_CORES=1, ran on the eleventh run's build (runs/signoff.rst) after its
+layout. They read -0.233 ns (TNS -1.0 ns) at 5_grt and -0.636 ns (TNS -23.0 ns) at 6_final's extraction, and
+0.723 ns at the worst of the 100 worst extracted endpoints against the specification's 0.3 ns. 14 of the 100 are
+among the 100 worst of the global-route estimate.
+
+.. code-block:: text
+
+   cause                  count  mean ns worst ns
+   detour round a macro      99   -0.563   -0.723
+   long wire                  1   -0.179   -0.179
+   coupling                   0        -        -
+   logic                      0        -        -
+   all                      100   -0.560   -0.723
+
+With u_accum_ram_1's wrapper on its pin side, the worst extracted endpoint is no longer fed from its read data. The
+worst ten are the fit engine's record register rec_data (bits 11 and 81 to 87), fed by one net, _039915_, of
+1,181 um routed in a box of 255 um, and the sums of demodulator lane 0 (sum_q[27] to [31]), fed by nets of 1,110 and
+1,187 um in boxes of 282 and 187 um. The estimate already routes these nets round the macro (1,202 to 1,224 um
+estimated), so the gap is in the delay that the estimate gives such a length, not in a detour that it misses.
+Which macro each net passes was not traced. The worst extracted slack fell from -1.073 to -0.636 ns, but the TNS rose
+from -7.7 to -23.0 ns, and the routed repair still closed it (runs/closure.rst).

@@ -7,6 +7,20 @@ statically on the final database, with the rail's six pad pin shapes on TopMetal
 and IOVSS feed no logic cell or macro, so they are not analysed. The specification's limit is 3% of 1.2 V on each
 rail.
 
+Eleventh run
+------------
+
+.. code-block:: text
+
+   ir drop/VDD | 0.85792 % (at most 3), 10.3 mV at clkbuf_3_0_0_clk_core_core (1104.24, 853.772)
+   ir drop/VSS | 0.83158 % (at most 3), 9.98 mV at clkbuf_3_6__f_u_core.u_accum_ram_2.clk_read (1543.92, 563.609)
+   ir VDD: worst drop 10.29 mV (0.86% of 1.2 V) at (1104.2, 853.8) um on clkbuf_3_0_0_clk_core_core, mean drop 7.38 mV over 221420 nodes
+   ir VSS: worst drop 9.98 mV (0.83% of 1.2 V) at (1543.9, 563.6) um on clkbuf_3_6__f_u_core.u_accum_ram_2.clk_read, mean drop 6.38 mV over 221411 nodes
+
+The load is the eleventh run's power at typical on the bench workload, 76.19 mW (macros 22.96 mW, clock 21.58 mW,
+pads 5.75 mW), with 100% of 239,992 pins annotated. runs/satipo_ir.png is drawn by make ir-picture from that run.
+The figures rest on the SRAMs' typical-only Liberty and their abstracts' power pins, so they are estimates.
+
 Ninth run (Release 1.1)
 -----------------------
 

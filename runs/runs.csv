@@ -81,3 +81,9 @@ tenth run: 5_grt,3,global route,-0.351,-1.2,-,-,-,-0.267,-,-,-
 tenth run: 6_final extracted,3,extraction,-1.073,-7.7,-,-,-,-0.962,-,-,-
 tenth run: 6_eco3 (flow estimate after the second routed repair),3,routed repair,+0.028,0.0,-,-,-,+0.032,-,-,-
 tenth run: sign-off (signoff 1.6d; SIGNOFF FAIL on the shift-mode port-register skew; OPEN with the pending list),3,sign-off,+0.028,0.0,+0.529,+0.028,0.0,+0.025,-,0,1205290
+eleventh run (RTL 432eab4; flow d5d50b0 and 0117d81): 4_cts,3,clock tree,-0.261,-0.9,+0.818,-,-,+0.025,-,-,-
+eleventh run: 5_grt,3,global route,-0.235,-1.0,-,-,-,-0.329,-,-,-
+eleventh run: 6_final extracted,3,extraction,-0.636,-23.0,-,-,-,-0.069,-,-,-
+eleventh run: 6_eco3 extracted (sign-off of 419b618: slack failed at this endpoint),3,routed repair,-0.007,0.0,-,-,-,+0.010,-,-,-
+eleventh run: 6_eco4 extracted (third pass),3,routed repair,+0.025,0.0,-,-,-,+0.010,-,-,-
+eleventh run: sign-off (signoff 1.6d; SIGNOFF OPEN on the top_layer tool row),3,sign-off,+0.025,0.0,+1.348,+0.025,0.0,+0.010,-,0,1195026

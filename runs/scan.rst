@@ -167,6 +167,19 @@ The flow's SDC (func) holds scan_en and test_mode at 0, so repair in that mode a
 The crossings check of signoff was not run.
 No capture cycle was simulated, and no ATPG was run.
 
+Shift on the final database, eleventh run
+-----------------------------------------
+
+make scan-final ran in the eleventh run's make signoff on its final database (scripts/scan_shift.sh, one thread), and
+make check-final counted 4 chains of 2,038, 2,038, 2,038 and 2,037 flops with 5 lockup latches (8,151 flops, none
+without scan)::
+
+    chain 0 flops 2038 depth 2038 reaches_mux 1
+    chain 1 flops 2038 depth 2038 reaches_mux 1
+    chain 2 flops 2038 depth 2038 reaches_mux 1
+    chain 3 flops 2037 depth 2037 reaches_mux 1
+    PASS scan_shift: 256 bits a chain out on res_data[3:0] after 2038 2038 2038 2037 cycles
+
 Shift on the final database, ninth run (Release 1.1)
 -----------------------------------------------------
 

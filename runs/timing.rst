@@ -11,6 +11,31 @@ one corner a session, and writes the full reports to build/reports/timing/: the 
 (MODE_CORNER_paths.rpt), every port's worst path (MODE_CORNER_ports.rpt) and summary.txt. `make signoff` now runs it
 after the sign-off.
 
+Eleventh run
+------------
+
+The summary that make timing-report wrote in the eleventh run (build/reports/timing/summary.txt), on the final
+database with the extraction of 6_eco4: the line of each mode and corner, and the worst path of each. The slow and
+fast figures equal the sign-off's. The typical figures are the sign-off's (report.json of the eleventh run), which
+make timing-report does not time: setup +1.364 ns in func and bist and +4.543 ns in shift, hold +0.047 ns in every
+mode. The second and third worst setup paths at slow, at +0.025 ns too, are recovery paths from the core reset
+synchronizer into u_bessel_ram_0's BIST address register.
+
+.. code-block:: text
+
+   timing func slow: wns 0.000 ns, tns 0.000 ns, hold wns 0.000 ns, hold tns 0.000 ns (worst slack 0.025 ns setup, 0.093 ns hold)
+   timing func fast: wns 0.000 ns, tns 0.000 ns, hold wns 0.000 ns, hold tns 0.000 ns (worst slack 1.484 ns setup, 0.010 ns hold)
+   timing shift slow: wns 0.000 ns, tns 0.000 ns, hold wns 0.000 ns, hold tns 0.000 ns (worst slack 1.348 ns setup, 0.093 ns hold)
+   timing shift fast: wns 0.000 ns, tns 0.000 ns, hold wns 0.000 ns, hold tns 0.000 ns (worst slack 6.186 ns setup, 0.010 ns hold)
+   timing bist slow: wns 0.000 ns, tns 0.000 ns, hold wns 0.000 ns, hold tns 0.000 ns (worst slack 0.025 ns setup, 0.093 ns hold)
+   timing bist fast: wns 0.000 ns, tns 0.000 ns, hold wns 0.000 ns, hold tns 0.000 ns (worst slack 1.484 ns setup, 0.010 ns hold)
+   path func slow setup 1: slack 0.025 ns, stages 37, u_core.u_fit_engine.land_slot[1]$_DFF_PN1_/Q to u_core.u_fit_engine.g_lane[0].u_lane.jd[18]$_DFFE_PN0P_/D
+   path func fast hold 1: slack 0.010 ns, stages 3, u_core.u_harm_demod.u_lane_0.q_rounded[25]$_DFF_PN0_/Q to u_core.u_harm_demod.u_lane_0.sum_q[30]$_DFF_PN0_/D
+   path shift slow setup 1: slack 1.348 ns, stages 2, u_core.u_spi_slave.spi_miso$_DFF_NN0_/Q to spi_miso
+   path shift fast hold 1: slack 0.010 ns, stages 3, u_core.u_harm_demod.u_lane_0.q_rounded[25]$_DFF_PN0_/Q to u_core.u_harm_demod.u_lane_0.sum_q[30]$_DFF_PN0_/D
+   path bist slow setup 1: slack 0.025 ns, stages 37, u_core.u_fit_engine.land_slot[1]$_DFF_PN1_/Q to u_core.u_fit_engine.g_lane[0].u_lane.jd[18]$_DFFE_PN0P_/D
+   path bist fast hold 1: slack 0.010 ns, stages 3, u_core.u_harm_demod.u_lane_0.q_rounded[25]$_DFF_PN0_/Q to u_core.u_harm_demod.u_lane_0.sum_q[30]$_DFF_PN0_/D
+
 Ninth run (Release 1.1)
 -----------------------
 
