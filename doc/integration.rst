@@ -8,9 +8,9 @@ channel on a byte-wide result port. A host loads the Bessel table, starts the me
 SPI. The chip is one flat level, ``satipo``, in IHP SG13G2, with nine SRAM macros in a ring of 72 pads and a core
 clock of 120 MHz.
 
-The design is not signed off. In the tenth full sign-off run, whose figures this manual gives, every sign-off check
-passes except two items listed under Open items: a fault of the routing check top_layer, and the clock skew of the
-port-path registers in shift mode at the slow corner (Sign-off record in runs/, tenth full run).
+The design is not signed off. In the eleventh full sign-off run, whose figures this manual gives, every sign-off
+check passes except one item listed under Open items, a fault of the routing check top_layer (Sign-off record in
+runs/, eleventh full run).
 
 Package and bond
 ----------------
@@ -21,7 +21,7 @@ the die. The bond order is the list that the floorplan places the pads from, and
 every lead with its pad instance, pad cell, signal or supply, direction and drive. It is generated from the same
 list and the pad ring by ``make pad-list``, and ``make pad-list-check`` fails when it is out of date.
 
-The die is 2,835 um square (die area 8.037 mm2 in the sign-off figures of the tenth full run). Of the 88 leads, 52
+The die is 2,835 um square (die area 8.037 mm2 in the sign-off figures of the eleventh full run). Of the 88 leads, 52
 carry signal pads, 12 core supply pads and 8 I/O supply pads. Leads 59 to 74 face the notch in the north-east
 corner of the core, which is kept for the analog front end of a later revision. Their pad sites hold only I/O
 filler, and the leads must be left unconnected on the board. Every signal pad is a 3.3 V pad of the kit's I/O
@@ -64,16 +64,16 @@ The sign-off corners are 1.08 V at 125 C, 1.20 V at 25 C and 1.32 V at -40 C on 
      - Run
    * - static IR drop, VDD
      - 3%
-     - 0.97% (11.68 mV)
-     - Sign-off record, tenth full run
+     - 0.86% (10.30 mV)
+     - Sign-off record, eleventh full run
    * - static IR drop, VSS
      - 3%
-     - 0.84% (10.08 mV)
-     - Sign-off record, tenth full run
+     - 0.83% (9.98 mV)
+     - Sign-off record, eleventh full run
    * - power at the bench workload
      - none
-     - 76.8 mW
-     - Sign-off record, tenth full run
+     - 76.2 mW
+     - Sign-off record, eleventh full run
 
 Board timing
 ------------
@@ -81,7 +81,7 @@ Board timing
 Every output drives up to 10 pF. The windows of the ADC bus, of the DAC and result data around their forwarded
 clocks, of the SPI pins and of rst_n and sync are given in the Satipo-DFMI interface, section Board timing, and are
 not repeated here. The DAC and result windows were checked at 2 pF and 10 pF on clock and data in every
-combination, and all are within 2 ns, from -1.510 ns to +1.579 ns at slow (make check-final in the tenth full run).
+combination, and all are within 2 ns, from -1.476 ns to +1.579 ns at slow (make check-final in the eleventh full run).
 
 Clocks
 ------
@@ -285,11 +285,11 @@ all clear (reference model, record format).
    * - longest fit, core cycles from the job start to the record
      - 640
      - 425
-     - bench workload, tenth full sign-off run
+     - bench workload, eleventh full sign-off run
    * - complete banks without a valid record in their period
      - 0
      - 0
-     - bench workload, tenth full sign-off run
+     - bench workload, eleventh full sign-off run
 
 Memory BIST
 -----------
@@ -335,7 +335,7 @@ is as follows.
      - BIST done, cleared by writing 1
 
 The specification bounds a run at about 10,890 cycles against the limit of 12,000 (Satipo-DFMI specification,
-section Memory BIST). The bench's bist run measured 10,244 cycles (85.4 us) on the RTL in the tenth full run, and
+section Memory BIST). The bench's bist run measured 10,244 cycles (85.4 us) on the RTL in the eleventh full run, and
 every run of the bench passed on the final netlist there. The bist run also corrupts a read in each macro in turn,
 and puts a stuck data bit and then a stuck address bit on port B of each accumulator in turn, and expects each fail
 against that macro alone (BIST record in runs/). The bist_reset run requests BIST while RESET bit 1 is set, and
@@ -432,7 +432,7 @@ captures on the falling edge of clk_core, since it runs on the falling edge of t
      - 1
      - ADC, core
 
-The flop counts of the table are those of the third full run; in the tenth full run the final database holds 2,038,
+The flop counts of the table are those of the third full run; in the eleventh full run the final database holds 2,038,
 2,038, 2,038 and 2,037 flops with 5 lockup latches (make check-final). The latches per chain and the order of the trees are those of the placed database (Scan record in
 runs/, section Chain order), which held 2,001 flops a chain. A lockup latch (sg13g2_dllrq_1) stands at every change
 of clock tree. Its GATE_N is on the clock of the flop before it, so it is transparent while that clock is low and
@@ -448,14 +448,14 @@ write them, so their content is lost. After a scan test the chip must be reset a
      - Value
      - Run
    * - setup in shift mode, slow, typical and fast corners
-     - +0.529 ns at slow; typical and fast met
-     - Sign-off record, tenth full run
+     - +1.348 ns at slow; typical and fast met
+     - Sign-off record, eleventh full run
    * - hold in shift mode
-     - +0.025 ns at fast, +0.139 ns at slow, +0.068 ns at typical
-     - Sign-off record, tenth full run
+     - +0.010 ns at fast, +0.093 ns at slow, +0.047 ns at typical
+     - Sign-off record, eleventh full run
    * - shift simulation of the four chains
      - PASS, 256 bits a chain after 2,038, 2,038, 2,038 and 2,037 cycles
-     - Scan record, final database of the tenth full run
+     - Scan record, final database of the eleventh full run
 
 No capture cycle was simulated and no ATPG was run
 (Scan record in runs/, section Not checked).
@@ -514,7 +514,7 @@ Hand-off views
 Open items
 ----------
 
-Each item on the sign-off's pending list is given below with its figure from the tenth full run. Setup, hold,
+Each item on the sign-off's pending list is given below with its figure from the eleventh full run. Setup, hold,
 the output budgets, recovery, clock slew and every slew, capacitance and fanout limit are met in that run.
 
 .. list-table::
@@ -528,11 +528,7 @@ the output budgets, recovery, clock slew and every slew, capacitance and fanout 
      - a fault of the sign-off check, which counts the bond pads on TopMetal2 as signal wiring. No signal wire runs
        above Metal5
      - none, the wiring above Metal5 is the power grid and the bond pads
-   * - port-register skew in shift mode
-     - 1.756 ns against 1.5 ns at slow: the 15 BIST collar registers of u_accum_ram_1 are clocked late, with their
-       paths met
-     - none at the pins, since the shift-mode slack figures include their clock
    * - clock tree
-     - 2.227 ns of skew among the clk_core registers outside the offset list at slow on the final database, against
+     - 1.654 ns of skew among the clk_core registers outside the offset list at slow on the final database, against
        the specification's target of 0.417 ns
      - none at the pins, since the slack figures include it

@@ -15,37 +15,37 @@ The RTL was frozen at commit daa6f51. A later change to the RTL needs a reason f
 
 ## Result
 
-The figures below are those of the tenth whole run, on commit 111470c (runs/signoff.rst, tenth run). It was built in a fresh clone with an empty build folder and the locked limits in place. The layout stages up to the first routed repair ran from commit 1939745 with 8 threads, and the second routed repair, fill, GDS and views from commit 3447f61 with 12 threads, after the repair gained its clock-sink and capture-delay steps. Commits between them change the testbench, the routed repair and records, and the flow reruns a stage only when the content of its inputs changes, so the layout is the one that 3447f61 builds. `make signoff NUM_CORES=12 FINISH_THREADS=12 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` then ran on commit 111470c, which adds records only.
+The figures below are those of the eleventh whole run (runs/signoff.rst, eleventh run), built in fresh clones beside the locked limits with `make signoff NUM_CORES=8 FINISH_THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record`. Commit 419b618 ran from an empty build folder through synthesis, layout and the second routed repair's second pass (6_eco3); its sign-off missed setup by 0.007 ns at one endpoint. Commit 0117d81, which runs that repair a third time on 6_eco3's extraction, then ran on a copy of that build: make reran the third pass, fill, GDS, the views and the sign-off, and kept every stage before them, whose inputs' content had not changed. The commits between the two change records, the Makefile and flow/route.mk only, so the layout is the one that 0117d81 builds from an empty folder at 8 threads.
 
-The run's verdict is SIGNOFF FAIL: 27 checks pass, routing is open on top_layer (the 'tool:' row), and clocks failed on one item that the run's pending list did not hold, the port-register skew of clk_core in shift mode at the slow corner (1.756 ns against 1.5 ns). That item now stands on signoff/pending with its cause, and `signoff run signoff/satipo.toml --only clocks,routing` on the same build then gives OPEN on both (runs/signoff.rst, tenth run). make check-final fails on the project's clock_tree row alone.
+The run's verdict is SIGNOFF OPEN: 28 checks pass, and routing is open on top_layer alone, the 'tool:' row. Every other check passes, among them clocks (27 of 27, with the shift-mode port-register skew at 1.308 ns against 1.5 ns), slack (63 of 63), DRC, LVS, IR and power. make check-final fails on the project's clock_tree row alone; make timing-report, make scan-final and make ir-picture pass.
 
 The design is not signed off.
 
-| target | limit | measured (tenth run) |
+| target | limit | measured (eleventh run) |
 |---|---|---|
 | fit cycles (longest fit) | 640 | 425 (bench workload) |
 | missed fits | 0 | 0 (bench workload) |
 | BIST cycles | 12,000 | 10,244; every macro and port B of each accumulator reported alone (runs/bist.rst); BIST under RESET bit 1 ends within the limit (bench run bist_reset) |
-| logic cells (FIT_MULTS = 3) | 57,000 planned, 96,000 ceiling | 55,891 (71,403 standard cells in the final database, make check-final) |
+| logic cells (FIT_MULTS = 3) | 57,000 planned, 96,000 ceiling | 55,891 (70,826 standard cells in the final database, make check-final) |
 | die | 8.04 mm2 at most | 2,835 um square (8.037 mm2), L-shaped core in a 2,114.9 by 2,116.8 um box |
 | utilization over the L at placement start | 53% | 53.31% (make check-final) |
-| setup, func and bist, slow corner | 0 or better | +0.028 ns (u_fit_engine.land_slot[3] to g_lane[0].jd[17]); typical +1.364 ns, fast +1.484 ns; shift +0.529 ns |
-| output budgets | 0 or better | irq +1.005 ns (func, bist, slow); spi_miso in shift +0.529 ns |
-| recovery | 0 or better | +0.244 ns (func, bist, slow) |
-| hold, every mode and corner | 0 or better | +0.025 ns at fast in every mode (u_harm_demod.u_lane_0.sum_q[31] scan input); +0.139 ns at slow, +0.068 ns at typical |
-| port-register skew | 2% of the period or 300 ps, 3% or 500 ps with macros | 0.192 ns at the result port in func (slow); **1.756 ns in shift at slow against 1.5 ns, missed** (15 BIST collar registers of u_accum_ram_1; signoff/pending) |
-| clock slew | 150 ps at typical | 91.2 ps (u_mod_sequencer.dac_clk) |
-| clock skew, clk_core registers outside the offset list | 0.417 ns (specification, Clock structure) | **2.227 ns on the final database, missed** (0.908 ns after the tree; make check-tree; signoff/pending, clock_tree) |
-| setup margin at sign-off | +0.150 ns (specification, Clock structure) | **+0.028 ns, missed** |
-| extraction against the global-route estimate | within 0.3 ns | **0.722 ns at the worst endpoint, missed** (make correlation; runs/correlation.rst) |
-| dac and result windows at 2 and 10 pF (R9) | within 2 ns | -1.510 to +1.579 ns at slow, -0.946 to +0.731 ns at fast (make check-final) |
+| setup, func and bist, slow corner | 0 or better | +0.025 ns (u_fit_engine.land_slot[1] to g_lane[0].jd[18]); typical +1.364 ns, fast +1.484 ns; shift +1.348 ns |
+| output budgets | 0 or better | irq +0.963 ns (func, bist, slow); spi_miso in shift +1.348 ns |
+| recovery | 0 or better | +0.025 ns (func, bist, slow; u_bessel_ram_0.test_addr_q[3]) |
+| hold, every mode and corner | 0 or better | +0.010 ns at fast in every mode (u_harm_demod.u_lane_0.q_rounded[25] to sum_q[30]); +0.093 ns at slow, +0.047 ns at typical |
+| port-register skew | 2% of the period or 300 ps, 3% or 500 ps with macros | 0.426 ns at the DAC port in func (slow, against 0.5 ns); 1.308 ns in shift at slow (against 1.5 ns) |
+| clock slew | 150 ps at typical | 100.3 ps (u_harm_demod.u_lane_0.q_rounded[13]) |
+| clock skew, clk_core registers outside the offset list | 0.417 ns (specification, Clock structure) | **1.654 ns on the final database, missed**, latest register at 4.415 ns against 4.2 ns (0.903 ns after the tree; make check-tree; signoff/pending, clock_tree) |
+| setup margin at sign-off | +0.150 ns (specification, Clock structure) | **+0.025 ns, missed** |
+| extraction against the global-route estimate | within 0.3 ns | **0.723 ns at the worst endpoint, missed** (make correlation; runs/correlation.rst) |
+| dac and result windows at 2 and 10 pF (R9) | within 2 ns | -1.476 to +1.579 ns at slow, -0.921 to +0.731 ns at fast (make check-final) |
 | slew, capacitance, fanout | Liberty's and the SDC's | no miss |
-| DRC (kit deck, density), LVS, antennas | clean | clean, clean (221,813 instances), none |
-| static IR drop | 3% | 0.97% VDD (11.7 mV), 0.84% VSS (10.1 mV) |
-| power at the bench workload, typical | reported | 76.79 mW |
+| DRC (kit deck, density), LVS, antennas | clean | clean, clean (221,477 instances), none |
+| static IR drop | 3% | 0.86% VDD (10.3 mV), 0.83% VSS (9.98 mV) |
+| power at the bench workload, typical | reported | 76.19 mW |
 | mutants; coverage of lines and branches | 26 of 30 and 14 of 20 in control; 90% | 26 of 30, 18 of 20; 99.1% and 97.5% |
 | scan | 4 chains within 5% | 2,038, 2,038, 2,038, 2,037 flops with 5 lockup latches; a shift of 256 bits a chain passes on the final netlist (make scan-final) |
-| hold buffers | under 8% of cell area | 1.39% (1,062 delay cells: 544 from repair_timing, 518 from the routed repair) |
+| hold buffers | under 8% of cell area | 0.68% (513 delay cells: 384 from repair_timing, 129 from the routed repair) |
 
 ![IR drop](runs/satipo_ir.png)
 
@@ -60,16 +60,15 @@ Closed:
 - Constraints for func, shift and bist (constraints/), with port budgets against the clock pins as sign-off holds them, and a written reason for every crossing and exception (signoff/satipo.toml).
 - Floorplan, scan chains, clock tree (gate clones, balanced branches and designed offsets, doc/plan.rst, Clock structure), routing with antenna repair, buffers at the clock pins that the global route reads slow, and two repairs of the routed database: hold at the capturing pins in func and in test mode, then, twice on the latest extraction, buffers for slow clock sinks, sizing, delayed capture clocks for the registers that sizing cannot mend, and hold again (runs/closure.rst). Seal ring, fill and GDS, all from make.
 - The project's own checks, each seen to fail on a bad input (runs/checks.rst): clock tree skew and insertion (scripts/check_tree.tcl), floorplan, pads and chains (scripts/check_floorplan.tcl), scan shift (scripts/scan_shift.sh, also on the final database by `make scan-final`), four-state simulation after reset (tests/fourstate), hold buffers under both of their names (scripts/check_hold_buffers.tcl), the 2 ns port windows at 2 pF and 10 pF (scripts/check_port_windows.tcl), the pad list (scripts/pad_list.py) and the drop map (flow/ir_picture.py).
-- Hand-off, built by the tenth run: the views (`make views`), the timing reports (`make timing-report`), the shift through the final database's chains, the drop map (runs/satipo_ir.png) and the integration manual's figures (doc/integration.rst).
+- Hand-off, built by the eleventh run: the views (`make views`), the timing reports (`make timing-report`), the shift through the final database's chains, the drop map (runs/satipo_ir.png) and the integration manual's figures (doc/integration.rst).
 
 Open:
 
 - The routing check top_layer, a fault of the check, with signal_layers standing in (its row on signoff/pending starts with 'tool:').
-- The port-register skew of clk_core in shift mode (1.756 ns against 1.5 ns at slow). The BIST collar of u_accum_ram_1 stands north of the upper accumulator row, across the macro from its clock gate, and is clocked late through the clock-pin buffers that keep its slew under the limit. Its paths meet setup and hold in every mode and corner.
-- The specification's clock-structure targets: skew of 0.417 ns (2.227 ns at the final database, the project's row clock_tree on signoff/pending), the latest register at 4.2 ns (4.992 ns), a setup margin of +0.150 ns (+0.028 ns), and extraction within 0.3 ns of the global-route estimate (0.722 ns).
-- The skew, port-skew and correlation misses share one cause, the placement pass that moves cells to their partners' side of the upper accumulator row (flow/place.tcl). It puts u_accum_ram_1's read and collar registers north of the row, away from the macro's pins and clock (runs/closure.rst, runs/correlation.rst). It has not been changed in this run. The setup margin is set by the fit engine's land_slot[3] to the lanes' jd and j registers (36 to 38 stages).
+- The specification's clock-structure targets: skew of 0.417 ns (1.654 ns at the final database, the project's row clock_tree on signoff/pending), the latest register at 4.2 ns (4.415 ns), a setup margin of +0.150 ns (+0.025 ns), and extraction within 0.3 ns of the global-route estimate (0.723 ns). The worst extracted endpoints are now the fit engine's record register rec_data, fed by one net of 1,181 um round a macro, and the sums of demodulator lane 0 (runs/correlation.rst); the setup margin is set by the fit engine's land_slot to the lanes' jd registers.
+- Hold at fast is +0.010 ns in every mode at u_harm_demod.u_lane_0.sum_q[30], under the routed repair's 0.03 ns target: its smallest delay cell would leave 0.053 ns of setup, which the repair refuses (runs/closure.rst, Accumulator wrappers on the pin side).
 - Review row R18 (tree buffers left without a load after the macro crossings) is open.
-- runs/timing.rst, runs/scan.rst, runs/ir.rst and runs/bist.rst give the ninth run's reports in detail. The tenth run's figures stand in this README, runs/signoff.rst and doc/integration.rst.
+- The routed repair's flow estimate missed its own extraction by about 30 ps in the eleventh run, so the repair runs three times by default (ECO_SIZE=3); each pass is judged by the next extraction.
 
 ## Tools
 
@@ -83,7 +82,7 @@ One check of the command cannot serve this design: routing top_layer counts the 
 |---|---|
 | `.ci/run` | the CI: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the unit benches and the four-state simulation with its self-test, beside the flow through global placement (`make ci-place`), then `signoff run --early` on the placed database |
-| `make signoff` | every result from a clean checkout: synthesis to GDS, the hand-off views, the whole `signoff run`, then `make check-final`, `make timing-report`, `make scan-final` and `make ir-picture`, each of which runs whatever the others gave and fails the target when it fails; with `SIGNOFF_FLAGS=--record` the sign-off writes its figures to runs/signoff.csv, whatever its verdict; the second routed repair (flow/eco_size.tcl) runs twice before the GDS by default, the second time on the first pass's extraction (6_eco3), `ECO_SIZE=1` runs it once (as in the release's run) and `ECO_SIZE=0` leaves it out |
+| `make signoff` | every result from a clean checkout: synthesis to GDS, the hand-off views, the whole `signoff run`, then `make check-final`, `make timing-report`, `make scan-final` and `make ir-picture`, each of which runs whatever the others gave and fails the target when it fails; with `SIGNOFF_FLAGS=--record` the sign-off writes its figures to runs/signoff.csv, whatever its verdict; the second routed repair (flow/eco_size.tcl) runs three times before the GDS by default, each time on the previous pass's extraction (6_eco2, 6_eco3, 6_eco4), `ECO_SIZE=2` and `ECO_SIZE=1` run it twice and once, and `ECO_SIZE=0` leaves it out |
 | `make check-final` | the project's checks on the final database, with their self-tests |
 | `make check-tree` | the skew of clk_core among the registers outside the offset list at slow, on TREE_DB (default 6_final) with TREE_SPEF; fails above 0.417 ns |
 | `make correlation` | the 100 worst setup endpoints of 6_final's extraction against 5_grt's global-route estimate, by cause, in the route folder's reports/correlation.rst |
