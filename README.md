@@ -58,7 +58,7 @@ Closed:
 - The specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst), the reference model (model/) and the RTL of every unit at full size, with FIT_MULTS = 3 set from the first synthesis (runs/synthesis.rst).
 - The top-level testbench (tb/) with eleven runs, including directed checks of the review cases R13 to R16, a result FIFO filled from the pins in the bist and cuts runs with every lost record counted in RES_DROP, and BIST under RESET bit 1 in the bist_reset run. The mutant check and the coverage check are in CI, as are RTL probes (tests/run_bench.sh) that assert the result FIFO's maximum fill and aim a host seed write at the cycle of a fit's, and unit benches for the fit engine, the datapath units and the host side.
 - Constraints for func, shift and bist (constraints/), with port budgets against the clock pins as sign-off holds them, and a written reason for every crossing and exception (signoff/satipo.toml).
-- Floorplan, scan chains, clock tree (gate clones, balanced branches and designed offsets, doc/plan.rst, Clock structure), routing with antenna repair, buffers at the clock pins that the global route reads slow, and two repairs of the routed database: hold at the capturing pins in func and in test mode, then, twice on the latest extraction, buffers for slow clock sinks, sizing, delayed capture clocks for the registers that sizing cannot mend, and hold again (runs/closure.rst). Seal ring, fill and GDS, all from make.
+- Floorplan, scan chains, clock tree (gate clones, balanced branches and designed offsets, doc/plan.rst, Clock structure), routing with antenna repair, buffers at the clock pins that the global route reads slow, and two repairs of the routed database: hold at the capturing pins in func and in test mode, then, three times on the latest extraction, buffers for slow clock sinks, sizing, delayed capture clocks for the registers that sizing cannot mend, and hold again (runs/closure.rst). Seal ring, fill and GDS, all from make.
 - The project's own checks, each seen to fail on a bad input (runs/checks.rst): clock tree skew and insertion (scripts/check_tree.tcl), floorplan, pads and chains (scripts/check_floorplan.tcl), scan shift (scripts/scan_shift.sh, also on the final database by `make scan-final`), four-state simulation after reset (tests/fourstate), hold buffers under both of their names (scripts/check_hold_buffers.tcl), the 2 ns port windows at 2 pF and 10 pF (scripts/check_port_windows.tcl), the pad list (scripts/pad_list.py) and the drop map (flow/ir_picture.py).
 - Hand-off, built by the eleventh run: the views (`make views`), the timing reports (`make timing-report`), the shift through the final database's chains, the drop map (runs/satipo_ir.png) and the integration manual's figures (doc/integration.rst).
 
