@@ -388,7 +388,7 @@ On each accumulator the March writes go through port B and the reads through por
 When it ends, BIST_RESULT holds one fail bit per macro and the done bit, STATUS bit 1 and IRQ_STATUS bit 1 are set, and the functional paths restart.
 The table and accumulators hold test data after BIST, so the host must reload the table and set TABLE_VALID again.
 Banks that overlap the BIST run are sent as invalid records. A bank that the halt cuts has bits 6 and 4 set, and its bit 5 may have either value.
-BIST takes the same time whether or not RESET bit 1 is set or changed during the run.
+RESET bit 1 does not lengthen a run. A unit that it holds acknowledges the halt at once, and setting it while a fit holds the halt ends that fit.
 
 Reset
 -----

@@ -756,7 +756,7 @@ the Satipo-DFMI interface, section Reset. Reset alone, each domain behaves as fo
 * Signal processing on clk_core (RESET bit 1). The sample tracking of mod_sequencer, harm_demod, fit_engine with
   its queue and seed store, and result_port with a record being sent are cleared. res_data and res_valid fall at
   the next rising edge of res_clk. The timebase, the forwarded clocks, reg_file, the SPI handshake, mbist_ctrl and
-  the table keep running, and the units in reset acknowledge a BIST halt request, so BIST takes its usual time
+  the table keep running, and the units in reset acknowledge a BIST halt request, so a run stays within its bound
   whatever RESET bit 1 does. The release arms a restart.
 * clk_core as a whole has no reset other than rst_n, because the timebase must not restart.
 
